@@ -232,7 +232,8 @@ The replica is the 256-point DFT of the transmitted chirp, sampled at the elemen
 rate, starting at time 0 and no longer than 65 samples.
 The matched filter multiplies by its conjugate, which correlates each element
 with the chirp.
-Each table value has magnitude at most 1.
+Each table value has magnitude at most 1, except that rounding can leave a
+twiddle up to ``2**-15`` above it, which the overflow bounds above allow for.
 
 Twiddles are stored per stage in the order the stage's slots use them (below),
 so that a slot needs one coefficient word for both units.
@@ -367,6 +368,9 @@ elements 0 to 15, one row every four cycles.
 All 16 rows of one ``rr`` use the same four replica words (``4rr`` to ``4rr+3``),
 so the replica costs four coefficient reads per 64 cycles and the shading one
 read per row.
+The shading word is read in the row's read cycle, and the replica words of the
+next ``rr`` are read into a second set of four registers on odd cycles (those of
+``rr = 0`` in the gap before the pass).
 
 Output
 ~~~~~~
@@ -407,13 +411,14 @@ Write-backs land on odd cycles, so reads and writes never meet on a bank.
      - gap before the next step
    * - range stages 0 to 7
      - 512 each
-     - 10 cycles after the last read issue (write-back and new shift)
+     - until one cycle after the last write-back (10 cycles after the last
+       read issue with two units, 12 with one)
    * - matched filter
      - 512 rows, one each 4 cycles
      - 14 cycles
    * - spatial stages 0 to 3
      - 512 each
-     - 10 cycles
+     - as for the range stages
    * - inverse, groups in pairs (0, 1), (2, 3), (4, 5), (6, 7)
      - 64 per group stage, the two groups of a pair alternating stage by stage
      - none: the other group's 128 cycles cover the write-back
@@ -427,9 +432,38 @@ With one butterfly unit, the unit takes both word pairs of a slot in turn: pair
 Schedule results from the reference model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The cycle-level schedule model (model/schedule.py) replays every access of one
-block.
-Its results are entered here from its output.
+The cycle-level schedule model (``python3 model/schedule.py``) replays every
+read and write-back of one block, with the reader taking a row whenever one of
+its two row buffers is free and the port taking one beat a cycle.
+Cycle 0 is the set swap and the first range read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - two units
+     - one unit
+   * - cycles from the set swap to the last beat
+     - 22,838
+     - 42,806
+   * - cycles in which two accesses meet on one bank
+     - 0
+     - 0
+   * - most coefficient reads in one cycle
+     - 1
+     - 1
+   * - most coefficient reads in two cycles of a butterfly pass
+     - 1
+     - 1
+
+With two units the range stages take cycles 0 to 8,255, the matched filter
+8,256 to 10,313, the spatial stages 10,314 to 14,441, and the inverse stages
+with the output the rest.
+The last butterfly write-back lands at cycle 22,235, and the last two groups'
+beats leave in the remaining 600 cycles.
+The 24,000-cycle target therefore needs two units, with a margin of 4.8%.
+The model also checks the contents of every word after every pass against the
+layout above.
 
 Units
 -----

@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by
+readers who had no part in it, and a second review of the plan followed.
+Each row gives the failing case that was shown, its severity, the fix that the
+specification now carries or the reason for none, and the test or run that
+covers it.
+Testbench runs are named by their plusargs (``test=workload`` and so on).
+Rows whose test or run does not exist yet are listed in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The matched filter took single accesses while the butterflies held all
+       four bank ports, and no beam was final before the last inverse stage of
+       its band, so a block needed 24,900 to 26,300 cycles.
+     - high
+     - The matched filter reads whole rows, the reader takes whole rows, and the
+       inverse FFTs run in groups of two beams with a scale of their own, so each
+       group's beams leave while later groups are transformed.
+     - ``model/schedule.py`` (block cycles for one and two units, in the plan's
+       Schedule section); ``test=workload`` (``FIGURE block_cycles``)
+   * - R2
+     - With a valid-only stream, a swap-to-swap count only repeats the source's
+       interval and lets a slow engine pass.
+     - medium
+     - The figure is the longest span from a set swap to the last beat of that
+       block, over at least four steady-state blocks fed at one block per 24,000
+       cycles, and any overrun fails the run.
+     - ``test=workload``
+   * - R3
+     - Natural storage left each word with one bin of each band after the range
+       FFT, or an inverse output spread over 64 words.
+     - medium
+     - Rows of eight samples with DIF range and DIT inverse transforms: a word
+       holds two bins of one element after the range FFT (one per band, which
+       the halves then keep apart) and one range sample of both bands of a beam
+       after the inverse FFT, so every pass reads whole words and a beam's 96
+       samples are 24 rows.
+     - ``model/schedule.py`` word-content check after every pass
+   * - R4
+     - The example bank function put a read and a write-back on one bank in up to
+       half of the cycles of the in-word stages.
+     - medium
+     - Bank ``w XOR {par(e), par(rr)}`` with slots of four words whose rows or
+       words differ in one bit of each field, reads on even and write-backs on
+       odd cycles.
+     - ``model/schedule.py`` (zero same-bank cycles); RTL assertion in
+       ``bfi_scheduler``
+   * - R5
+     - A butterfly pair needed two twiddle words, so the single coefficient port
+       was loaded 1.25 to 1.5 times per cycle.
+     - medium
+     - Twiddles stored per stage in slot order, one word per slot for both units;
+       replica words shared by the 16 rows of one bin group, shading one word per
+       row.
+     - ``model/schedule.py`` coefficient reads per cycle; RTL assertion in
+       ``bfi_scheduler``
+   * - R6
+     - Full-scale inputs of opposite sign 128 samples apart wrapped the
+       difference before the multiply.
+     - high
+     - Read-side shift to below ``2**13`` in every stage, the first from the
+       writer's input peak, and saturation at every rounding.
+     - ``test=fullscale``; RTL assertion on the multiplier operand in
+       ``bfi_butterfly``
+   * - R7
+     - A coefficient write during a core reset was answered OKAY and lost, and a
+       read hung.
+     - high
+     - The core reset is synchronized into the AXI domain, refused accesses are
+       answered SLVERR, and the core answers every request even in reset.
+     - ``test=coef``
+   * - R8
+     - Write registers at the pin edges put the write-back at cycle 10 and faced
+       the macros' slow-corner input hold.
+     - high
+     - Only ``A_DOUT`` is registered at the pin edge; the issue and write-back
+       registers drive the macros directly, and the write-back lands in cycle 9.
+     - RTL assertion in ``bfi_scheduler``; slow-corner timing of the write-back
+       register to the farthest bank at 8.474 ns
+   * - R9
+     - With ``A_CLK`` level with its drivers, short routes missed the macros'
+       input hold of about 1 ns at the slow corner.
+     - medium
+     - Each ``A_CLK`` is scheduled ahead of the registers that drive its inputs.
+     - hold on every macro input after the clock tree, both modes and corners
+   * - R10
+     - An asynchronous reset edge could land in the setup window of a crossing
+       flop or a macro control flop.
+     - medium
+     - Every flop of a domain is reset by a synchronizer that synchronizes both
+       assertion and release (row R15).
+     - reset structure script on the synthesized and final netlists; ``test=coef``
+       and ``test=core_reset``
+   * - R11
+     - A coefficient write accepted at the starting swap could be dropped after
+       OKAY or land inside the block.
+     - medium
+     - ``bfi_coef_fetch`` decides each access in one core cycle and holds the swap
+       until a granted access is done.
+     - ``test=coef_swap``
+   * - R12
+     - The ECO margin covered ``core_clk`` only, while ``axi_clk`` also shrinks by
+       0.594 ns.
+     - low
+     - The base database is timed against the ``eco118`` constraints for both
+       clocks before the ECO starts.
+     - the first ECO run record
+   * - R13
+     - Correlation with the conjugate replica wraps the last 32 outputs of each
+       inverse FFT, not the first 32, so discarding 0 to 31 sends 32 wrong
+       samples per beam and drops the valid ones.
+     - high
+     - Samples 0 to 95 are sent and 96 to 127 discarded; the replica starts at
+       time 0 and spans at most 65 samples.
+     - ``model/test_model.py`` (an echo starting at input sample 240 of a block
+       peaks at range sample 24, input sample 48, of the next block);
+       ``test=workload``, whose scene holds that echo
+   * - R14
+     - After a core reset the writer could start in mid-frame, so elements would
+       hold samples of different times with no error flagged.
+     - high
+     - After a reset, an enable, an overrun or a tag error the writer discards
+       words until tag 0 and starts a new block with zero overlap.
+     - ``test=core_reset`` (first word at the first accepted edge, preceded by a
+       tag-15 word that must be ignored); ``test=tag_error``
+   * - R15
+     - Flops upstream of macro and crossing flops were reset asynchronously, so
+       their outputs could change inside the macro's address window when the
+       core reset fell.
+     - medium
+     - Both assertion and release of each reset are synchronized by three flops,
+       and every flop of the domain is reset from their output.
+     - reset structure script; ``test=coef`` (coefficients survive a core reset
+       during engine traffic)

@@ -1,0 +1,124 @@
+Camas-BFI integration notes
+===========================
+
+``bfi`` is a flat hard block that abuts the receive front-end interface block on
+its south edge and image formation on its north edge.
+These notes give what the chip top must deliver to it and what it can expect at
+its boundary.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - base
+     - ``eco118``
+     - ``shift``
+   * - ``core_clk``
+     - 8.771 ns (114 MHz)
+     - 8.474 ns (118 MHz)
+     - 40.0 ns
+   * - ``axi_clk``
+     - 17.542 ns
+     - 16.948 ns
+     - 40.0 ns
+
+``axi_clk`` must be ``core_clk`` divided by two, with its rising edges aligned
+to rising edges of ``core_clk`` at the block's ports within the top's skew
+budget.
+The block times every path between the two clocks as synchronous and has no
+synchronizer between them, except on the resets.
+Inside the block the ``axi_clk`` tree is balanced to the insertion delay of the
+``core_clk`` tree, so the top balances the two clock ports to each other and
+not to the block's registers.
+Both clocks carry 250 ps of setup and 50 ps of hold uncertainty in the block's
+constraints.
+
+Resets
+------
+
+``core_rst_n`` and ``axi_rst_n`` are active low and may be asserted and
+released at any time.
+Each is sampled as data by a three-flop synchronizer in its own domain, so both
+clocks must run while a reset is asserted, for at least four cycles of their
+own clock, for the reset to take effect.
+The edges at which each reset acts and the first accepted transfer after its
+release are given in the interface document (Resets).
+In ``test_mode`` the synchronizers are bypassed and the ports reset the block
+directly.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - south, centre
+     - ``elem_valid``, ``elem_data[35:0]``
+   * - north, centre
+     - ``beam_valid``, ``beam_ready``, ``beam_data[39:0]``
+   * - west
+     - ``core_clk``, ``axi_clk``, ``core_rst_n``, ``axi_rst_n``, every
+       ``s_axi_*`` port, ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+
+Signal pins lie on Metal2 to Metal4 at the block's edges, and signals inside
+the block route on Metal1 to Metal5.
+TopMetal2 is free for the top over the whole block.
+
+Port budgets
+------------
+
+The budgets are the same in both revisions.
+They count from the mean arrival of the port's clock at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``elem_*``
+     - ``core_clk``
+     - 3.4 ns
+     - 
+   * - ``beam_*``
+     - ``core_clk``
+     - 3.8 ns (``beam_ready``)
+     - 3.8 ns
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 7.0 ns
+     - 7.0 ns
+   * - ``scan_*`` (``shift`` mode)
+     - both
+     - 10.0 ns
+     - 10.0 ns
+
+Every input is specified as driven by ``sg13g2_buf_4`` and every output as
+loaded with 10 fF.
+
+Supplies
+--------
+
+The block has one supply, ``VDD`` at 1.2 V, and one ground, ``VSS``.
+Both come out as TopMetal1 stripes over the whole block, which the top joins
+from its TopMetal2 grid.
+The macros' array supply (``VDDARRAY!``) is joined to ``VDD`` inside the block.
+The static drop inside the block is held to 3% of the supply per rail at the
+power workload, which the top must allow for in its own budget.
+
+What the SoC provides
+---------------------
+
+* ``axi_clk`` and ``core_clk`` from one source, phase aligned at the ports.
+* An element stream of at most one block (3,072 words) per 24,000 ``core_clk``
+  cycles at 114 MHz, in element order, with tags 0 to 15.
+* An AXI4-Lite master that loads the coefficient memory while ``CTRL.ENABLE`` is
+  clear, and clears the status bits it reads.
+* ``scan_en`` and ``test_mode`` held low in functional use.
