@@ -12,6 +12,9 @@ CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", 
 STREAM_SAMPLES = 1600
 FULLSCALE_SAMPLES = 400
 STARTS = (0, 300, 600, 900)
+
+# restarts after a core reset released at tag position t of the sample before
+TAG_STARTS = tuple(1000 + 24 * tag for tag in range(16))
 FULL_AMPLITUDE = 30000
 
 # (start sample, band, beam, amplitude, phase in turns)
@@ -97,6 +100,8 @@ def producers():
     }
     for start in STARTS:
         files[f"expect_s{start}.hex"] = lambda start=start: render(expected_beats(stream, start, image), 10)
+    files["expect_tags.hex"] = lambda: render(np.concatenate(
+        [bfi_model.process_stream(stream, start, image)[0].beats for start in TAG_STARTS]), 10)
     return files
 
 
