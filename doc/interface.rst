@@ -152,8 +152,8 @@ The input writer follows the stream in one of three states.
        sets ``STATUS.TAG_ERROR``, discards the partial block and returns to
        sync, in which the same word starts a new block if its tag is 0
    * - complete (a full block waits for the engine)
-     - sets ``STATUS.OVERRUN``, is discarded, and the writer returns to sync once
-       the waiting block has been taken
+     - sets ``STATUS.OVERRUN`` and is discarded; every such word does so, and the
+       writer returns to sync once the waiting block has been taken
 
 The writer enters sync when ``CTRL.ENABLE`` is set, after a core reset while
 ``CTRL.ENABLE`` is set, after an overrun and after a tag error.
@@ -217,13 +217,15 @@ its ready is high, and the write is carried out once both have been taken.
 ``s_axi_awready`` and ``s_axi_wready`` are high while the slave has no address or
 no data of a write waiting and no write response outstanding.
 ``s_axi_arready`` is high while no read response is outstanding.
-Register accesses answer in the cycle after they are carried out.
+A register access is carried out at the ``axi_clk`` edge after its request
+completes, and its response is valid from the edge after that.
 Coefficient accesses answer once the core has carried them out or refused them.
+Reserved bits read 0.
 ``s_axi_wstrb`` selects the bytes written in every read-write register.
 
 Responses are OKAY (0) or SLVERR (2).
 SLVERR answers a refused coefficient access and any access to an address not in
-the map, which has no effect and reads 0.
+the map, which has no effect and reads 0, as does a refused coefficient read.
 Writes to read-only registers and fields have no effect and answer OKAY.
 
 .. list-table:: Registers
@@ -248,7 +250,8 @@ Writes to read-only registers and fields have no effect and answer OKAY.
      - ``STATUS``
      - RO, W1C
      - 0
-     - [0] ``BUSY`` (RO): a block is in the engine; [1] ``OVERRUN`` (W1C);
+     - [0] ``BUSY`` (RO): from a set swap until the last beat of that block
+       has been taken; [1] ``OVERRUN`` (W1C);
        [2] ``TAG_ERROR`` (W1C); [3] ``CORE_RESET`` (RO): the core is in reset
    * - 0x00C
      - ``BLOCK_COUNT``
