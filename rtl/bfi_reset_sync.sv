@@ -12,6 +12,12 @@ module bfi_reset_sync (
     stage <= {stage[1:0], rst_port_n};
   end
 
-  assign rst_n = test_mode ? rst_port_n : stage[2];
+  // test bypass is a kit cell, so that synthesis keeps it apart from the reset tree
+  sg13g2_mux2_1 u_bypass (
+    .A0(stage[2]),
+    .A1(rst_port_n),
+    .S (test_mode),
+    .X (rst_n)
+  );
 
 endmodule
