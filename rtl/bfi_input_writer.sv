@@ -68,6 +68,7 @@ module bfi_input_writer (
   logic [1:0] block_peak;
   logic [1:0] overlap_peak;
   logic       tag_error_flipped;
+  logic       overrun_flipped;
 
   state_t     state_next;
   logic [3:0] element_next;
@@ -136,7 +137,7 @@ module bfi_input_writer (
           store_position = FIRST_NEW_POSITION;
         end
       end else begin
-        overrun_event = !overrun_pending;
+        overrun_event = 1'b1;
         overrun_pending_next = 1'b1;
       end
     end
@@ -191,6 +192,7 @@ module bfi_input_writer (
       overrun_toggle <= 1'b0;
       tag_error_toggle <= 1'b0;
       tag_error_flipped <= 1'b0;
+      overrun_flipped <= 1'b0;
     end else begin
       state <= state_next;
       element <= element_next;
@@ -207,7 +209,9 @@ module bfi_input_writer (
         fill_set <= !fill_set;
       end
 
-      if (overrun_event) begin
+      // every overrun word is an event, at most one flip in two cycles as for tag errors
+      overrun_flipped <= overrun_event && !overrun_flipped;
+      if (overrun_event && !overrun_flipped) begin
         overrun_toggle <= !overrun_toggle;
       end
 
