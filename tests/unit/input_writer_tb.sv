@@ -125,6 +125,8 @@ module input_writer_tb;
   int          ref_element;
   int          ref_position;
   bit          ref_overrun_pending;
+  bit          ref_overrun_flipped;
+  bit          overrun_word;
   bit          ref_tag_error_flipped;
   logic        ref_fill_set;
   logic        ref_overrun_toggle;
@@ -181,6 +183,7 @@ module input_writer_tb;
       ref_element = 0;
       ref_position = 64;
       ref_overrun_pending = 0;
+      ref_overrun_flipped = 0;
       ref_tag_error_flipped = 0;
       ref_fill_set = 1'b0;
       ref_overrun_toggle = 1'b0;
@@ -188,6 +191,7 @@ module input_writer_tb;
       ref_word_valid = 1'b0;
     end else begin
       tag_error = 0;
+      overrun_word = 0;
       if (swap) begin
         ref_fill_set = !ref_fill_set;
         ref_taken = ref_waiting;
@@ -238,10 +242,7 @@ module input_writer_tb;
               end
             end
             REF_COMPLETE: begin
-              if (!ref_overrun_pending) begin
-                ref_overrun_toggle = !ref_overrun_toggle;
-                overrun_events++;
-              end
+              overrun_word = 1;
               ref_overrun_pending = 1;
             end
             default: begin
@@ -249,6 +250,12 @@ module input_writer_tb;
           endcase
         end
       end
+
+      if (overrun_word && !ref_overrun_flipped) begin
+        ref_overrun_toggle = !ref_overrun_toggle;
+        overrun_events++;
+      end
+      ref_overrun_flipped = overrun_word && !ref_overrun_flipped;
 
       if (tag_error && !ref_tag_error_flipped) begin
         ref_tag_error_toggle = !ref_tag_error_toggle;
