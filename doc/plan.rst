@@ -52,9 +52,8 @@ Coefficients use the same layout and are read as Q1.15 (the integer value over
 
 Every rounding and every sum that is written back saturates to the range of its
 result (-32768 to 32767 for 16 bits).
-The scaling rules below keep butterfly results inside that range for any input,
-so saturation acts only on coefficients of magnitude above 1, which the
-coefficient tables never contain.
+The scaling rules below keep every result inside that range for any input and
+any coefficient word, so the saturation is a guard that no input reaches.
 
 Arithmetic
 ----------

@@ -11,7 +11,8 @@ CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", 
 
 STREAM_SAMPLES = 1600
 FULLSCALE_SAMPLES = 400
-STARTS = (0, 300, 600, 900)
+# the first block from sample 540 lies between echoes, so its input peak stays below 2**13
+STARTS = (0, 300, 540, 600, 900)
 
 # restarts after a core reset released at tag position t of the sample before
 TAG_STARTS = tuple(1000 + 24 * tag for tag in range(16))

@@ -9,6 +9,7 @@ module bfi_tb;
   localparam int FULLSCALE_WORDS = 6400;
   localparam int PACE_MARGIN = 32;
   localparam int PLAN_MAX = 64;
+  localparam int BLOCK_CYCLES_MAX = 24000;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
@@ -41,6 +42,7 @@ module bfi_tb;
   localparam int EXPECT_S900 = 3;
   localparam int EXPECT_FULLSCALE = 4;
   localparam int EXPECT_TAGS = 5;
+  localparam int EXPECT_S540 = 6;
 
   localparam int STREAM_MAIN = 0;
   localparam int STREAM_FULLSCALE = 1;
@@ -129,6 +131,7 @@ module bfi_tb;
   logic [39:0] expect_s900 [0:3*BLOCK-1];
   logic [39:0] expect_fullscale [0:2*BLOCK-1];
   logic [39:0] expect_tags [0:16*BLOCK-1];
+  logic [39:0] expect_s540 [0:5*BLOCK-1];
 
   int cycle = 0;
   string test_name = "workload";
@@ -175,6 +178,7 @@ module bfi_tb;
       EXPECT_S600: return expect_s600[index];
       EXPECT_S900: return expect_s900[index];
       EXPECT_TAGS: return expect_tags[index];
+      EXPECT_S540: return expect_s540[index];
       default: return expect_fullscale[index];
     endcase
   endfunction
@@ -186,6 +190,7 @@ module bfi_tb;
       EXPECT_S600: return "expect_s600";
       EXPECT_S900: return "expect_s900";
       EXPECT_TAGS: return "expect_tags";
+      EXPECT_S540: return "expect_s540";
       default: return "fullscale_expect_s0";
     endcase
   endfunction
@@ -211,6 +216,8 @@ module bfi_tb;
     if (edge_count > 1000000)
       edge_count = 1000000;
     in_reset = core_rst_n ? (edge_count <= 2) : (edge_count >= 3);
+    if (test_mode)
+      in_reset = !core_rst_n || edge_count == 0;
     core_rst_seen <= core_rst_n;
     core_rst_edge <= edge_count;
     cycle <= cycle + 1;
@@ -312,6 +319,13 @@ module bfi_tb;
     // readies rise at edge 3 of release, so they are sampled low up to that edge
     in_reset = axi_rst_n ? (edge_count <= 3) : (edge_count >= 3);
     core_reset = core_rst_n ? (core_count <= 2) : (core_count >= 3);
+
+    // in test_mode both resets act at once and the readies rise at edge 0 of release
+    if (test_mode) begin
+      in_reset = !axi_rst_n || edge_count == 0;
+      core_reset = !core_rst_n;
+    end
+
     axi_rst_seen <= axi_rst_n;
     axi_rst_edge <= edge_count;
     core_rst_seen_axi <= core_rst_n;
@@ -1055,6 +1069,7 @@ module bfi_tb;
     check_file("tests/cases/fullscale_stream.hex", FULLSCALE_WORDS);
     check_file("tests/cases/fullscale_expect_s0.hex", 2 * BLOCK);
     check_file("tests/cases/expect_tags.hex", 16 * BLOCK);
+    check_file("tests/cases/expect_s540.hex", 5 * BLOCK);
     $readmemh("tests/cases/stream.hex", stream_words);
     $readmemh("tests/cases/coef.hex", coef_image);
     $readmemh("tests/cases/coef_alt.hex", coef_alt_image);
@@ -1065,6 +1080,7 @@ module bfi_tb;
     $readmemh("tests/cases/fullscale_stream.hex", fullscale_words);
     $readmemh("tests/cases/fullscale_expect_s0.hex", expect_fullscale);
     $readmemh("tests/cases/expect_tags.hex", expect_tags);
+    $readmemh("tests/cases/expect_s540.hex", expect_s540);
   endtask
 
   // a vector file that is missing or short fails the run rather than comparing against zeros
@@ -1111,11 +1127,14 @@ module bfi_tb;
     end
     source_stop();
     longest = 0;
-    for (int k = 1; k < 6; k++) begin
+    for (int k = 0; k < 6; k++) begin
       swap = source_done_cycle[k] + 1;
       span = sink_end_cycle[k] - swap;
       $display("block %0d: swap at cycle %0d, last beat at cycle %0d, %0d cycles", k, swap, sink_end_cycle[k], span);
-      if (span > longest)
+      if (span > BLOCK_CYCLES_MAX)
+        fail($sformatf("block %0d took %0d cycles from its swap to its last beat, more than %0d", k, span,
+                       BLOCK_CYCLES_MAX));
+      if (k > 0 && span > longest)
         longest = span;
     end
     $display("FIGURE block_cycles %0d", longest);
@@ -1124,7 +1143,7 @@ module bfi_tb;
   // core reset alone, in mid-output and in mid-block
   task automatic test_core_reset();
     int swap;
-    watchdog_cycles = 110000;
+    watchdog_cycles = 140000;
     coef_load(coef_image);
     enable(1'b1);
     plan_add(EXPECT_S0, 0, 2);
@@ -1189,6 +1208,60 @@ module bfi_tb;
     core_reset_pulse(8);
     check_block_count(0);
     check_status(0, 0, 0);
+    test_mode_resets();
+  endtask
+
+  // in test_mode each domain is in reset exactly while its port is low
+  task automatic test_mode_resets();
+    bit carried_out;
+    logic [63:0] word;
+    int release_edge;
+
+    test_mode = 1'b1;
+    wait_core(8);
+
+    // core reset in mid-output
+    plan_add(EXPECT_S0, 0, 1);
+    source_go(STREAM_MAIN, 0, BLOCK, SOURCE_FULL, 0, 0, plan_len - 1, cycle + 2);
+    while (!(sink_block == plan_len - 1 && sink_beat >= 500))
+      core_step();
+    set_core_reset(1'b0, 1'b1);
+    axi_read_at(core_axi_edge0, REG_STATUS);
+    if (read_data[STATUS_CORE_RESET] !== 1'b1)
+      fail("STATUS.CORE_RESET clear at edge 1 of a core reset in test_mode");
+    set_coef_address(480);
+    set_coef_wdata_lo(32'h4800_0000);
+    coef_write_hi(32'h4811_0000, SLVERR);
+    check_block_count(0);
+    wait_axi_edge(core_axi_edge0 + 8);
+
+    // a coefficient write completing at edge 0 of release is carried out
+    set_core_reset(1'b1, 1'b1);
+    axi_write_at(core_axi_edge0, REG_COEF_WDATA_HI, 32'h4822_0000);
+    coef_write_outcome(32'h4822_0000, OKAY);
+    check_status(0, 0, 0);
+    check_coef_address();
+
+    // axi reset, first handshake at edge 1 of release
+    wait_joint();
+    axi_rst_n = 1'b0;
+    release_edge = axi_edge + 1;
+    wait_axi_edge(release_edge + 6);
+    wait_joint();
+    axi_rst_n = 1'b1;
+    release_edge = axi_edge + 1;
+    axi_write_at(release_edge + 1, REG_COEF_ADDR, 32'd480);
+    coef_address = 480;
+    coef_wdata_lo = 0;
+    check_reg(REG_CTRL, 0);
+    coef_read_word(OKAY, carried_out, word);
+    coef_compare(480, word);
+
+    // back to functional mode once every synchronizer holds its port level
+    wait_core(16);
+    test_mode = 1'b0;
+    wait_core(16);
+    check_status(0, 0, 0);
   endtask
 
   // axi reset alone while a block is in the engine
@@ -1221,8 +1294,8 @@ module bfi_tb;
     check_status(1, 0, 1);
     wait_cycle(swap + 3000);
 
-    // a read response held by rready is lost in the reset
-    axi_setup(1'b0, 1'b1, 12'h0, 32'h0, 4'h0, REG_ID);
+    // write and read responses held by bready and rready are lost in the reset
+    axi_setup(1'b1, 1'b1, REG_CTRL, 32'h1, 4'hf, REG_ID);
     request_ready_hold = 1000000;
     request_address_only = 1'b1;
     axi_start();
@@ -1230,6 +1303,8 @@ module bfi_tb;
     axi_step();
     axi_step();
     wait_joint();
+    if (s_axi_bvalid !== 1'b1 || s_axi_rvalid !== 1'b1)
+      fail("write and read responses not both outstanding before the AXI reset");
     axi_rst_n = 1'b0;
     release_edge = axi_edge + 1;
     source_mode = SOURCE_FULL;
@@ -1602,7 +1677,7 @@ module bfi_tb;
 
   // CTRL.ENABLE cleared in mid-fill and with a block waiting
   task automatic test_enable();
-    watchdog_cycles = 70000;
+    watchdog_cycles = 100000;
     coef_load(coef_image);
     source_go(STREAM_MAIN, 0, 200, SOURCE_FULL, 0, 0, 40, cycle + 2);
     wait_source_idle(1000);
@@ -1633,6 +1708,98 @@ module bfi_tb;
     wait_core(100);
     check_status(0, 0, 0);
     check_block_count(2);
+
+    // a quiet block between echoes, which no range stage shifts
+    enable(1'b0);
+    enable(1'b1);
+    plan_add(EXPECT_S540, 0, 1);
+    source_go(STREAM_MAIN, 540 * 16, 732 * 16, SOURCE_PACED, 0, 540 * 16, plan_len - 1, cycle + 2);
+    wait_blocks(3, 40000);
+    wait_core(100);
+    check_status(0, 0, 0);
+    check_block_count(3);
+  endtask
+
+  // driven here rather than by the master, which keeps one request at a time
+  task automatic offer_until_taken(input int limit);
+    int last;
+    last = axi_edge + limit;
+    while (s_axi_awvalid || s_axi_wvalid || s_axi_arvalid) begin
+      if (axi_edge > last)
+        fail("AXI request not taken");
+      axi_step();
+      if (mon_aw_fire)
+        s_axi_awvalid = 1'b0;
+      if (mon_w_fire)
+        s_axi_wvalid = 1'b0;
+      if (mon_ar_fire)
+        s_axi_arvalid = 1'b0;
+    end
+  endtask
+
+  task automatic requests_behind_held_responses(input logic [31:0] config_value);
+    int write_responses;
+    int read_responses;
+    int last;
+
+    // a write and a read whose responses are held
+    axi_step();
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    s_axi_awaddr = REG_COEF_WDATA_LO;
+    s_axi_wdata = 32'h1357_9bdf;
+    s_axi_wstrb = 4'hf;
+    s_axi_araddr = REG_ID;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_arvalid = 1'b1;
+    offer_until_taken(10);
+
+    // the next write and read wait while the readies are low
+    s_axi_wdata = 32'h2468_ace0;
+    s_axi_araddr = REG_CONFIG;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_arvalid = 1'b1;
+    repeat (6) begin
+      axi_step();
+      if (mon_aw_fire || mon_w_fire || mon_ar_fire)
+        fail("request taken while the response before it was held");
+    end
+    if (!mon_bvalid || mon_bresp !== OKAY || !mon_rvalid || mon_rresp !== OKAY || mon_rdata !== ID_VALUE)
+      fail("held responses of the first write and read are wrong");
+
+    // both pairs complete once the responses are taken
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    write_responses = 0;
+    read_responses = 0;
+    last = axi_edge + 20;
+    while (write_responses < 2 || read_responses < 2) begin
+      if (axi_edge > last)
+        fail("requests behind held responses not answered");
+      axi_step();
+      if (mon_aw_fire)
+        s_axi_awvalid = 1'b0;
+      if (mon_w_fire)
+        s_axi_wvalid = 1'b0;
+      if (mon_ar_fire)
+        s_axi_arvalid = 1'b0;
+      if (mon_b_fire) begin
+        write_responses++;
+        if (mon_bresp !== OKAY)
+          fail("write behind a held response answered SLVERR");
+      end
+      if (mon_r_fire) begin
+        read_responses++;
+        if (read_responses == 2 && (mon_rresp !== OKAY || mon_rdata !== config_value))
+          fail($sformatf("read of CONFIG behind a held response returned %08h", mon_rdata));
+      end
+    end
+    if (s_axi_awvalid || s_axi_wvalid || s_axi_arvalid)
+      fail("second requests not taken");
+    check_reg(REG_COEF_WDATA_LO, 32'h2468_ace0);
+    coef_wdata_lo = 32'h2468_ace0;
   endtask
 
   // register map, strobes, channel order and colliding accesses
@@ -1806,6 +1973,7 @@ module bfi_tb;
     axi_wait();
     if (read_data !== ID_VALUE)
       fail("held read of ID returned the wrong value");
+    requests_behind_held_responses(value);
 
     // tag error, cleared by writing 1
     enable(1'b1);
