@@ -31,10 +31,9 @@ module bfi_butterfly #(
       return value[15:0];
   endfunction
 
-  function automatic logic signed [15:0] round15(input logic signed [32:0] value);
-    logic signed [32:0] rounded;
-    rounded = value + 33'sd16384;
-    return saturate(rounded[32:15]);
+  // the rounding constant of round15 is added with the products, so only the shift and saturation remain here
+  function automatic logic signed [15:0] round15_biased(input logic signed [32:0] value);
+    return saturate(value[32:15]);
   endfunction
 
   function automatic logic [1:0] level(input logic [15:0] value);
@@ -76,40 +75,73 @@ module bfi_butterfly #(
     end
   end
 
-  // operand registers
-  // loaded on the free-running clock in the cycle of in_valid, which comes before the registered gate enable
-  // can open, and held until the last butterfly of the slot has been selected
-  logic [PAIRS-1:0][63:0] operand_x;
-  logic [PAIRS-1:0][63:0] operand_y;
-  logic [63:0]            operand_twiddle;
-  logic [3:0]             operand_shift;
-  logic                   operand_within;
-  logic                   operand_dit;
+  // butterfly queue
+  // Every butterfly of the slot is arranged for its mode when the slot arrives,
+  // and the queue moves up one entry a cycle, so the front stage always takes
+  // entry 0 and no wide select stands in front of its adders. It runs on the
+  // free-running clock because in_valid comes before the registered gate
+  // enable can open.
+  logic [BUTTERFLIES-1:0][31:0] arranged_a;
+  logic [BUTTERFLIES-1:0][31:0] arranged_b;
+  logic [BUTTERFLIES-1:0][31:0] arranged_twiddle;
+  logic [BUTTERFLIES-1:0][1:0]  arranged_shift;
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      operand_x <= '0;
-      operand_y <= '0;
-      operand_twiddle <= '0;
-      operand_shift <= '0;
-      operand_within <= 1'b0;
-      operand_dit <= 1'b0;
-    end else if (in_valid) begin
-      for (int pair = 0; pair < PAIRS; pair++) begin
-        operand_x[pair] <= bank_word[64*x_select[2*pair+:2]+:64];
-        operand_y[pair] <= bank_word[64*y_select[2*pair+:2]+:64];
+  always_comb begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      logic [63:0] word_x;
+      logic [63:0] word_y;
+      word_x = bank_word[64*x_select[2*pair+:2]+:64];
+      word_y = bank_word[64*y_select[2*pair+:2]+:64];
+      arranged_a[2*pair] = word_x[31:0];
+      arranged_twiddle[2*pair] = twiddle[31:0];
+      arranged_shift[2*pair] = shift[1:0];
+      arranged_b[2*pair+1] = word_y[63:32];
+      if (within_mode) begin
+        arranged_b[2*pair] = word_x[63:32];
+        arranged_a[2*pair+1] = word_y[31:0];
+        arranged_twiddle[2*pair+1] = twiddle[31:0];
+        arranged_shift[2*pair+1] = shift[1:0];
+      end else begin
+        arranged_b[2*pair] = word_y[31:0];
+        arranged_a[2*pair+1] = word_x[63:32];
+        arranged_twiddle[2*pair+1] = twiddle[63:32];
+        arranged_shift[2*pair+1] = shift[3:2];
       end
-      operand_twiddle <= twiddle;
-      operand_shift <= shift;
-      operand_within <= within_mode;
-      operand_dit <= dit;
     end
   end
 
-  // butterfly selection
-  logic [63:0] select_x;
-  logic [63:0] select_y;
-  logic        select_second;
+  logic [BUTTERFLIES-1:0][31:0] queue_a;
+  logic [BUTTERFLIES-1:0][31:0] queue_b;
+  logic [BUTTERFLIES-1:0][31:0] queue_twiddle;
+  logic [BUTTERFLIES-1:0][1:0]  queue_shift;
+  logic                         operand_within;
+  logic                         operand_dit;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_a <= '0;
+      queue_b <= '0;
+      queue_twiddle <= '0;
+      queue_shift <= '0;
+      operand_within <= 1'b0;
+      operand_dit <= 1'b0;
+    end else if (in_valid) begin
+      queue_a <= arranged_a;
+      queue_b <= arranged_b;
+      queue_twiddle <= arranged_twiddle;
+      queue_shift <= arranged_shift;
+      operand_within <= within_mode;
+      operand_dit <= dit;
+    end else begin
+      for (int index = 0; index < BUTTERFLIES - 1; index++) begin
+        queue_a[index] <= queue_a[index+1];
+        queue_b[index] <= queue_b[index+1];
+        queue_twiddle[index] <= queue_twiddle[index+1];
+        queue_shift[index] <= queue_shift[index+1];
+      end
+    end
+  end
+
   logic signed [15:0] select_a_real;
   logic signed [15:0] select_a_imag;
   logic signed [15:0] select_b_real;
@@ -117,32 +149,10 @@ module bfi_butterfly #(
   logic [31:0]        select_twiddle;
   logic [1:0]         select_shift;
 
-  always_comb begin
-    select_x = operand_x[0];
-    select_y = operand_y[0];
-    select_second = 1'b0;
-    for (int index = 1; index < BUTTERFLIES; index++) begin
-      if (slot_valid[3+index]) begin
-        select_x = operand_x[index/2];
-        select_y = operand_y[index/2];
-        select_second = (index % 2) == 1;
-      end
-    end
-  end
-
-  always_comb begin
-    if (operand_within) begin
-      {select_a_imag, select_a_real} = select_second ? select_y[31:0] : select_x[31:0];
-      {select_b_imag, select_b_real} = select_second ? select_y[63:32] : select_x[63:32];
-      select_twiddle = operand_twiddle[31:0];
-      select_shift = operand_shift[1:0];
-    end else begin
-      {select_a_imag, select_a_real} = select_second ? select_x[63:32] : select_x[31:0];
-      {select_b_imag, select_b_real} = select_second ? select_y[63:32] : select_y[31:0];
-      select_twiddle = select_second ? operand_twiddle[63:32] : operand_twiddle[31:0];
-      select_shift = select_second ? operand_shift[3:2] : operand_shift[1:0];
-    end
-  end
+  assign {select_a_imag, select_a_real} = queue_a[0];
+  assign {select_b_imag, select_b_real} = queue_b[0];
+  assign select_twiddle = queue_twiddle[0];
+  assign select_shift = queue_shift[0];
 
   // read-side shift, DIF sum and difference
   logic signed [15:0] shifted_a_real;
@@ -266,8 +276,8 @@ module bfi_butterfly #(
       sum_dit <= 1'b0;
       sum_within <= 1'b0;
     end else begin
-      sum_real <= product_rr - product_ii;
-      sum_imag <= product_ri + product_ir;
+      sum_real <= product_rr - product_ii + 33'sd16384;
+      sum_imag <= product_ri + product_ir + 33'sd16384;
       sum_direct_real <= product_direct_real;
       sum_direct_imag <= product_direct_imag;
       sum_dit <= product_dit;
@@ -284,8 +294,8 @@ module bfi_butterfly #(
   logic signed [17:0] lower_imag;
 
   always_comb begin
-    twiddled_real = round15(sum_real);
-    twiddled_imag = round15(sum_imag);
+    twiddled_real = round15_biased(sum_real);
+    twiddled_imag = round15_biased(sum_imag);
     upper_real = 18'(sum_direct_real) + 18'(twiddled_real);
     upper_imag = 18'(sum_direct_imag) + 18'(twiddled_imag);
     lower_real = 18'(sum_direct_real) - 18'(twiddled_real);
