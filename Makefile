@@ -1,0 +1,57 @@
+THREADS ?= 4
+SIGNOFF = signoff run signoff/bfi.toml
+PLACED = build/flow/results/ihp-sg13g2/bfi/base/3_3_place_gp.odb
+SYNTHESIZED = build/flow/results/ihp-sg13g2/bfi/base/1_2_yosys.v
+
+export PDK_ROOT ?= /opt/pdk
+export TMPDIR ?= /tmp
+
+include tests/unit/unit.mk
+include tests/unit/ports.mk
+include tests/unit/engine.mk
+
+.PHONY: test model-test vectors-check unit bench mutants flow place early flow-checks reset-check \
+  functional physical image
+
+# the continuous integration command; the functional and physical halves run side by side
+test:
+	$(MAKE) --no-print-directory -j 2 -O functional physical
+	@echo "test: 2 passed, 0 failed"
+
+functional: model-test vectors-check unit bench mutants
+
+physical: place early flow-checks reset-check
+
+# reference model and its vectors
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+vectors-check:
+	mkdir -p build/vectors-check
+	cp -r tests/cases/. build/vectors-check/
+	python3 model/gen_vectors.py
+	git diff --exit-code --stat -- tests/cases || { cp -r build/vectors-check/. tests/cases/; echo "tests/cases differ from the generator"; exit 1; }
+
+unit: unit-datapath unit-ports unit-engine
+
+# testbench and mutants through the sign-off command
+bench:
+	$(SIGNOFF) --only lock,design,bench -j $(THREADS) --out build/signoff-bench
+
+mutants:
+	$(SIGNOFF) --only mutants -j $(THREADS) --out build/signoff-mutants
+
+# flow through global placement, then the early sign-off on the placed database
+place:
+	$(MAKE) -C flow THREADS=$(THREADS) place image
+
+early: place
+	$(SIGNOFF) --early $(PLACED) -j $(THREADS) --out build/signoff-early
+
+flow-checks: place
+	$(MAKE) -C flow THREADS=$(THREADS) check check-bad
+
+reset-check: place
+	python3 scripts/check_resets.py $(SYNTHESIZED)
+	! python3 scripts/check_resets.py tests/cases/reset_bad.v > build/reset_bad.log
+	grep -q 'without a synchronizer' build/reset_bad.log

@@ -1,0 +1,91 @@
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+WORK ?= ../build/flow
+RESULTS = $(WORK)/results/ihp-sg13g2/bfi/base
+
+# sources as design.json lists them, relative to this folder
+design_list = $(addprefix ../,$(shell python3 -c 'import json; print(" ".join(json.load(open("../design.json"))["$(1)"] or []))' 2>/dev/null))
+RTL_FILES ?= $(call design_list,files)
+INCLUDE_DIRS ?= $(call design_list,inc)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=bfi/config.mk \
+  WORK_HOME=$(WORK) NUM_CORES=$(THREADS) RTL_FILES="$(RTL_FILES)" INCLUDE_DIRS="$(INCLUDE_DIRS)"
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIBS = $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C, \
+  $(WORK)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(corner).lib)
+
+.PHONY: synth floorplan place image check check-place check-plan check-bad clean
+
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_3_place_gp.odb
+
+# each stage starts from the saved database of the one before
+$(RESULTS)/1_synth.odb: $(RTL_FILES) $(SRAM_LIBS) bfi/config.mk bfi/flow.sdc ../constraints/bfi_func.sdc
+	$(if $(strip $(RTL_FILES)),,$(error no RTL files: design.json lists none, set RTL_FILES))
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb bfi/config.mk bfi/scan.tcl bfi/pins.tcl \
+  bfi/floorplan.tcl bfi/pdn.tcl lib/macros.tcl lib/tracks.tcl lib/fastroute.tcl lib/cut_rows.tcl
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb bfi/config.mk bfi/stitch.tcl \
+  lib/scan.tcl lib/global_connect.tcl
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+image: $(RESULTS)/3_3_place_gp.odb
+	IMAGE_DESIGN=$< IMAGE_FILE=$(WORK)/bfi_place.png QT_QPA_PLATFORM=offscreen $(OPENROAD) lib/image.tcl
+
+# The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, a units
+# slip for the 0.064 pF that their own tables reach, and the resizer stops on
+# it. The flow reads copies with the intended limit.
+$(WORK)/lib/%.lib: $(KIT_LIB)/%.lib
+	mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
+	grep -q 'max_capacitance : 0.064' $@
+
+# flow settings that the checks hold the design to
+SETTINGS = PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FUNC_SDC DIE_WIDTH DIE_HEIGHT \
+  STREAM_GAP MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS
+$(WORK)/settings.tcl: bfi/config.mk
+	mkdir -p $(@D)
+	$(ORFS) $(addprefix print-,$(SETTINGS)) | sed -n 's/^\([A-Z_]*\): \(.*\)$$/set env(\1) {\2}/p' > $@
+	test `wc -l < $@` -eq $(words $(SETTINGS))
+
+CHECK = FLOW_SETTINGS=$(WORK)/settings.tcl $(OPENROAD)
+MODE_SDCS = ../constraints/bfi_func.sdc ../constraints/bfi_shift.sdc bfi/flow.sdc
+
+check: check-place check-plan
+
+check-place: $(RESULTS)/3_3_place_gp.odb $(WORK)/settings.tcl
+	for sdc in $(MODE_SDCS); do \
+	  CHECK_DESIGN=$< CHECK_SDC=$$sdc $(CHECK) check_place.tcl || exit 1; \
+	done
+
+check-plan: $(RESULTS)/3_3_place_gp.odb $(WORK)/settings.tcl
+	CHECK_DESIGN=$< $(CHECK) check_plan.tcl
+
+# both checks on a deliberately broken floorplan, settings file and SDC
+BAD = ../tests/cases
+check-bad: $(WORK)/settings.tcl
+	! CHECK_DESIGN=$(BAD)/bad_floorplan.def CHECK_SDC=$(BAD)/bad_constraints.sdc \
+	  $(CHECK) check_place.tcl > $(WORK)/check_place_bad.log
+	cat $(WORK)/check_place_bad.log
+	grep -q 'overlap' $(WORK)/check_place_bad.log
+	grep -q 'off the manufacturing grid' $(WORK)/check_place_bad.log
+	grep -q 'supply pin' $(WORK)/check_place_bad.log
+	grep -q 'matches nothing' $(WORK)/check_place_bad.log
+	grep -q 'unconstrained endpoints' $(WORK)/check_place_bad.log
+	! CHECK_DESIGN=$(BAD)/bad_floorplan.def CHECK_SETTINGS=$(BAD)/bad_settings.tcl \
+	  $(CHECK) check_plan.tcl > $(WORK)/check_plan_bad.log
+	cat $(WORK)/check_plan_bad.log
+	grep -q 'utilization is' $(WORK)/check_plan_bad.log
+	grep -q 'planned MX' $(WORK)/check_plan_bad.log
+	grep -q 'planned south' $(WORK)/check_plan_bad.log
+	grep -q 'halo' $(WORK)/check_plan_bad.log
+	grep -q 'up to TopMetal1' $(WORK)/check_plan_bad.log
+	grep -q 'planned 8' $(WORK)/check_plan_bad.log
+
+clean:
+	rm -rf $(WORK)

@@ -1,0 +1,2 @@
+lassign $::env(MACRO_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y

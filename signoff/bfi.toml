@@ -1,0 +1,57 @@
+include = "signoff/bfi.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/bfi/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/bfi/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/bfi/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bfi_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bfi_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# budgets of ports in the mode where they carry nothing: each keeps the budget
+# of its own mode, and the scan ports in func get the same 2 ns as the flow's
+# test controls
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "elem_*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "beam_*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+
+# resets are asynchronous at the ports and enter each domain through bfi_reset_sync
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, sampled as data by three-flop synchronizers in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets inactive while shifting"
