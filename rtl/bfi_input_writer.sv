@@ -233,6 +233,17 @@ module bfi_input_writer (
   assign store_bank = store_position[2:1] ^ {^store_element, ^store_position[7:3]};
   assign save = store && (store_position[7:6] == 2'b11);
 
+  // write registers, filled below
+  logic        sample_write;
+  logic [1:0]  sample_bank;
+  logic [8:0]  sample_addr;
+  logic        sample_half;
+  logic [31:0] sample_value;
+  logic        restore_write;
+  logic [1:0]  restore_bank;
+  logic [8:0]  restore_addr;
+  logic [63:0] restore_value;
+
   // restore of positions 0 to 63
   // words come from u_overlap, or are zeros after a restart. At most two
   // words are read ahead. A word that waits while a sample write holds its
@@ -261,14 +272,23 @@ module bfi_input_writer (
   assign candidate_word = restore_zero ? 64'd0 : ((buffer_count != 2'd0) ? buffer_head : ovl_dout_q);
   assign candidate_bank = restore_index[1:0] ^ {^restore_index[8:5], ^restore_index[4:2]};
 
-  // sample writes have priority on a bank
-  assign restore_now = candidate_valid && !(store && store_bank == candidate_bank);
+  // Sample writes have priority on a bank. The port takes a clash between the
+  // two write registers, and the blocked restore word is held and written in the
+  // next cycle, so that the restore never waits on this cycle's sample decode.
+  logic restore_blocked;
+  logic restore_start;
+  logic restore_start_zero;
+
+  assign restore_blocked = restore_write && sample_write && sample_bank == restore_bank;
+  assign restore_now = candidate_valid && !restore_blocked;
   assign consumed = restore_now && !restore_zero;
   assign pop = consumed && buffer_count != 2'd0;
   assign read_now = restore_busy && !restore_zero && !read_index[9] && (reads_in_flight != 2'd2 || consumed) && !save;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
+      restore_start <= 1'b0;
+      restore_start_zero <= 1'b0;
       restore_busy <= 1'b0;
       restore_zero <= 1'b0;
       restore_index <= '0;
@@ -278,9 +298,12 @@ module bfi_input_writer (
       buffer_head <= '0;
       buffer_count <= '0;
     end else begin
-      if (restart || carry_overlap || !enable) begin
-        restore_busy <= restart || carry_overlap;
-        restore_zero <= restart;
+      // a restore starts in the cycle after its swap or restart
+      restore_start <= restart || carry_overlap;
+      restore_start_zero <= restart;
+      if (restore_start || !enable) begin
+        restore_busy <= restore_start;
+        restore_zero <= restore_start_zero;
         restore_index <= '0;
         read_index <= '0;
         reads_in_flight <= '0;
@@ -311,15 +334,6 @@ module bfi_input_writer (
   end
 
   // write registers
-  logic        sample_write;
-  logic [1:0]  sample_bank;
-  logic [8:0]  sample_addr;
-  logic        sample_half;
-  logic [31:0] sample_value;
-  logic        restore_write;
-  logic [1:0]  restore_bank;
-  logic [8:0]  restore_addr;
-  logic [63:0] restore_value;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -343,10 +357,14 @@ module bfi_input_writer (
       sample_half <= store_position[0];
       sample_value <= word_sample;
 
-      restore_write <= restore_now;
-      restore_bank <= candidate_bank;
-      restore_addr <= {restore_index[8:5], 2'b00, restore_index[4:2]};
-      restore_value <= candidate_word;
+      if (restore_start || !enable) begin
+        restore_write <= 1'b0;
+      end else if (!restore_blocked) begin
+        restore_write <= restore_now;
+        restore_bank <= candidate_bank;
+        restore_addr <= {restore_index[8:5], 2'b00, restore_index[4:2]};
+        restore_value <= candidate_word;
+      end
 
       ovl_men <= save || read_now;
       ovl_wen <= save;
@@ -383,8 +401,6 @@ module bfi_input_writer (
   // checks
   always_ff @(posedge core_clk) begin
     if (rst_n) begin
-      assert (!(sample_write && restore_write && sample_bank == restore_bank))
-        else $error("bfi_input_writer: sample and restore write on bank %0d", sample_bank);
       assert (!(ovl_wen && ovl_ren))
         else $error("bfi_input_writer: u_overlap read and write in one cycle");
       assert (!swap || state == STATE_COMPLETE)
