@@ -85,8 +85,9 @@ Rows whose test or run does not exist yet are listed in ``signoff/pending``.
      - high
      - Only ``A_DOUT`` is registered at the pin edge; the issue and write-back
        registers drive the macros directly, and the write-back lands in cycle 9.
-     - RTL assertion in ``bfi_scheduler``; slow-corner timing of the write-back
-       register to the farthest bank at 8.474 ns
+     - RTL assertion in ``bfi_scheduler``; slow-corner timing of every macro
+       input at 8.474 ns (run r05 at placement, ideal clocks: +1.15 ns worst;
+       after the clock tree: not run yet)
    * - R9
      - With ``A_CLK`` level with its drivers, short routes missed the macros'
        input hold of about 1 ns at the slow corner.
@@ -99,8 +100,8 @@ Rows whose test or run does not exist yet are listed in ``signoff/pending``.
      - medium
      - Every flop of a domain is reset by a synchronizer that synchronizes both
        assertion and release (row R15).
-     - reset structure script on the synthesized and final netlists; ``test=coef``
-       and ``test=core_reset``
+     - ``scripts/check_resets.py`` on the synthesized netlist (the final netlist
+       once it exists); ``test=coef`` and ``test=core_reset``
    * - R11
      - A coefficient write accepted at the starting swap could be dropped after
        OKAY or land inside the block.
@@ -132,7 +133,9 @@ Rows whose test or run does not exist yet are listed in ``signoff/pending``.
      - After a reset, an enable, an overrun or a tag error the writer discards
        words until tag 0 and starts a new block with zero overlap.
      - ``test=core_reset`` (first word at the first accepted edge, preceded by a
-       tag-15 word that must be ignored); ``test=tag_error``
+       tag-15 word that must be ignored); ``test=reset_phase`` (a core reset
+       released at every tag position, each followed by a full block compared
+       with the model); ``test=tag_error``
    * - R15
      - Flops upstream of macro and crossing flops were reset asynchronously, so
        their outputs could change inside the macro's address window when the
@@ -140,5 +143,5 @@ Rows whose test or run does not exist yet are listed in ``signoff/pending``.
      - medium
      - Both assertion and release of each reset are synchronized by three flops,
        and every flop of the domain is reset from their output.
-     - reset structure script; ``test=coef`` (coefficients survive a core reset
-       during engine traffic)
+     - ``scripts/check_resets.py``; ``test=coef`` (coefficients survive a core
+       reset during engine traffic)

@@ -34,8 +34,10 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb bfi/config.mk bfi/stitch
   lib/scan.tcl lib/global_connect.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-image: $(RESULTS)/3_3_place_gp.odb
-	IMAGE_DESIGN=$< IMAGE_FILE=$(WORK)/bfi_place.png QT_QPA_PLATFORM=offscreen $(OPENROAD) lib/image.tcl
+# a small palette picture of the placed block, for the run records
+image: $(RESULTS)/3_3_place_gp.odb lib/picture_dump.tcl lib/picture.py
+	PICTURE_DESIGN=$< PICTURE_BOXES=$(WORK)/boxes.txt $(OPENROAD) lib/picture_dump.tcl
+	python3 lib/picture.py $(WORK)/boxes.txt $(WORK)/bfi_place.png
 
 # The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, a units
 # slip for the 0.064 pF that their own tables reach, and the resizer stops on

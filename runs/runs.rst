@@ -1,0 +1,75 @@
+Runs
+====
+
+Timing is the slow corner (``slow_1p08V_125C``) at 8.771 ns with the ``func``
+constraints, read on the global placement database with placement parasitics
+and ideal clocks.
+Area is the placed standard-cell area without macros.
+Hold, overflow and DRC are not reached before the clock tree and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cell area (mm2)
+     - record
+   * - r01
+     - 6e0ca3b, planned die
+     - global placement
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - 0.948 at floorplan
+     - r01_planned_outline.rst
+   * - r02
+     - a24c702
+     - global placement
+     - -0.72
+     - -27.58
+     - not run
+     - not run
+     - not run
+     - 1.056
+     - r02_measured_outline.rst
+   * - r03
+     - a24c702, ``ABC_AREA=0``
+     - global placement
+     - -1.52
+     - -100.67
+     - not run
+     - not run
+     - not run
+     - 1.143
+     - r03_abc_speed.rst
+   * - r04
+     - bf5e119
+     - global placement
+     - -0.67
+     - -35.34
+     - not run
+     - not run
+     - not run
+     - not read
+     - r04_butterfly_queue.rst
+   * - r05
+     - d528ba5
+     - global placement
+     - -0.06
+     - -0.11
+     - not run
+     - not run
+     - not run
+     - 1.025
+     - r05_restore_arbitration.rst
+
+``bfi_place.png`` is the picture of r05, written by ``make -C flow image``
+(``flow/lib/picture_dump.tcl`` and ``flow/lib/picture.py``).
