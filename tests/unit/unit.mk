@@ -16,11 +16,13 @@ $(UNIT_BUILD)/vectors/butterfly.hex $(UNIT_BUILD)/vectors/mf_multiplier.hex &: t
 # benches
 $(UNIT_BUILD)/butterfly_pairs%/Vbfi_butterfly_tb: tests/unit/bfi_butterfly_tb.sv rtl/bfi_butterfly.sv rtl/bfi_clock_gate.sv
 	@$(UNIT_KIT_CHECK)
-	$(UNIT_VERILATOR) -GPAIRS=$* -Mdir $(@D) --top-module bfi_butterfly_tb $^ $(UNIT_KIT_MODELS) > $(@D).build.log
+	@mkdir -p $(@D)
+	$(UNIT_VERILATOR) -GPAIRS=$* -Mdir $(@D) --top-module bfi_butterfly_tb $^ $(UNIT_KIT_MODELS) > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
 
 $(UNIT_BUILD)/mf_multiplier/Vbfi_mf_multiplier_tb: tests/unit/bfi_mf_multiplier_tb.sv rtl/bfi_mf_multiplier.sv rtl/bfi_clock_gate.sv
 	@$(UNIT_KIT_CHECK)
-	$(UNIT_VERILATOR) -Mdir $(@D) --top-module bfi_mf_multiplier_tb $^ $(UNIT_KIT_MODELS) > $(@D).build.log
+	@mkdir -p $(@D)
+	$(UNIT_VERILATOR) -Mdir $(@D) --top-module bfi_mf_multiplier_tb $^ $(UNIT_KIT_MODELS) > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; exit 1; }
 
 # runs
 unit-butterfly-pairs1 unit-butterfly-pairs2: unit-butterfly-pairs%: $(UNIT_BUILD)/butterfly_pairs%/Vbfi_butterfly_tb $(UNIT_BUILD)/vectors/butterfly.hex
