@@ -6,6 +6,8 @@ constraints, read on the global placement database with placement parasitics
 and ideal clocks.
 Area is the placed standard-cell area without macros.
 Hold, overflow and DRC are not reached before the clock tree and routing.
+The flow files of r01 to r04 are those committed in ed2e280, which were
+committed unchanged after those runs.
 
 .. list-table::
    :header-rows: 1

@@ -25,8 +25,9 @@ Clock trees, routing, GDS and a whole `signoff` run have not been done yet, so m
 | die | about 3:1 | 3775.20 x 1273.86 um (core 3755.04 x 1251.18 um) | run r05 |
 | setup WNS at placement, slow corner, 8.771 ns | no worse than -0.44 ns | -0.06 ns (3 endpoints) | run r05 |
 | macro read paths at 8.474 ns, placement | met | +0.61 ns worst (`u_spectra_a2`) | run r05 |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `signoff --only mutants`, commit a24c702 |
-| coverage | 90% lines and branches | 100% lines, 100% branches | `signoff --only coverage`, commit a24c702 (CI does not run it yet) |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | whole `signoff` run on the RTL of commit d528ba5 |
+| coverage | 90% lines and branches | 100% lines, 100% branches | whole `signoff` run on the RTL of commit d528ba5 (CI does not run it yet) |
+| gate-level simulation of the synthesized netlist | every run passes | 12 of 12 runs pass | the same run; the final netlist does not exist yet |
 | early sign-off on the placed database | PARTIAL with no failure | PARTIAL: lock, sdc, constrained, exceptions pass | `signoff --early`, run r05 |
 | routed WNS and hold, DRC, LVS, IR drop | | not run | |
 
@@ -52,6 +53,12 @@ Open (each stands in `signoff/pending` or below):
 - the `eco118` revision.
 
 The design is flat, so no flat-timing script across levels is needed.
+
+Known weaknesses:
+- Four mutants survive. Three change nothing that the specification defines at the ports: a butterfly clock gate held open (power only), and two scheduler conditions whose registers are already at the value the mutant would hold (`bfi_scheduler.sv` lines 274 and 785). The fourth (`bfi_coef_fetch.sv` line 64) was proved equivalent in one run and left undecided in another on a loaded machine.
+- The 5-bit exponent is not checked in the RTL; the reference model checks that it stays below 25 on every block it processes.
+- Against floating-point FFTs the model's largest error is 143 output LSBs times the exponent's scale, at range sample 0 of beam 0 of the low band, where the rounding of the read-side shift toward minus infinity collects; elsewhere it stays within 55.
+- A first clock-tree attempt with the stock settings (stopped, not recorded as a run) met hold misses of up to 2.5 ns on scan paths into the macro capture flops; the tree needs the plan's own clocking before routing.
 
 ## Building and testing
 
