@@ -73,53 +73,9 @@ TopMetal2 is free for the top over the whole block.
 Floorplan
 ---------
 
-The outline is long and narrow, with the ten macros in two rows along its
-length and the logic in the spine between them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - step
-     - plan estimate
-     - measured (run r02)
-   * - standard cells after scan, macros
-     - 0.600 + 1.501 mm2
-     - 0.948 + 1.501 mm2
-   * - core area at 52%
-     - 4.040 mm2
-     - 4.698 mm2
-   * - core at about 3:1, on 3.78 um rows and 0.48 um sites
-     - 3480.00 x 1160.46 um
-     - 3755.04 x 1251.18 um
-   * - die, with 10.08 um and 11.34 um margins
-     - 3500.16 x 1183.14 um
-     - 3775.20 x 1273.86 um
-
-The measured outline is in use and is fixed at RTL freeze.
-Along the length, four macros of 784.48 um, the 120 um stream gap and two
-channels of 10.08 um leave about 238 um at each end of a row.
-The spine between the rows is 868 um tall.
-
-.. list-table::
-   :header-rows: 1
-
-   * - instances
-     - place
-   * - ``u_spectra_a0`` to ``a3``
-     - south row, mirrored about the x axis so that the pins face north, flush
-       with the south core edge, with the stream gap between ``a1`` and ``a2``
-   * - ``u_spectra_b0`` to ``b3``
-     - north row, unrotated so that the pins face south, each above its set A
-       twin
-   * - ``u_coef``, ``u_overlap``
-     - back to back at the west end of the spine, pins facing the rows, beside
-       the AXI and clock pins
-
-Each wrapper's capture flops sit along its macro's pin edge, and soft
-placement blockages cover the channels between the macros and the stream
-gaps.
-The grid runs on Metal5 and TopMetal1, with Metal5 straps across the macros'
-Metal4 supply pins.
+The outline, the macro places and the pin sides are given in the plan
+(doc/plan.rst, Floorplan).
+The block is 3775.20 x 1273.86 um.
 
 Port budgets
 ------------
