@@ -10,6 +10,11 @@ include tests/unit/unit.mk
 include tests/unit/ports.mk
 include tests/unit/engine.mk
 
+# Icarus 13 cannot elaborate the scheduler's struct member selects, so the
+# four-state run takes the RTL through Yosys first
+FOURSTATE_INPUT = elaborated
+include tests/fourstate/fourstate.mk
+
 .PHONY: test model-test vectors-check unit bench mutants flow place early flow-checks reset-check \
   functional physical image
 
@@ -18,7 +23,7 @@ test:
 	$(MAKE) --no-print-directory -j 2 -O functional physical
 	@echo "test: 2 passed, 0 failed"
 
-functional: model-test vectors-check unit bench mutants
+functional: model-test vectors-check unit fourstate fourstate-bad bench mutants
 
 physical: place early flow-checks reset-check
 
