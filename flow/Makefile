@@ -8,7 +8,8 @@ design_list = $(addprefix ../,$(shell python3 -c 'import json; print(" ".join(js
 RTL_FILES ?= $(call design_list,files)
 INCLUDE_DIRS ?= $(call design_list,inc)
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=bfi/config.mk \
+# stages run one after the other even under a parallel make
+ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=bfi/config.mk \
   WORK_HOME=$(WORK) NUM_CORES=$(THREADS) RTL_FILES="$(RTL_FILES)" INCLUDE_DIRS="$(INCLUDE_DIRS)"
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -16,6 +17,7 @@ SRAM_LIBS = $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C, \
   $(WORK)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(corner).lib)
 
 .PHONY: synth floorplan place image check check-place check-plan check-bad clean
+.NOTPARALLEL:
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
