@@ -14,6 +14,7 @@ include tests/unit/engine.mk
 # four-state run takes the RTL through Yosys first
 FOURSTATE_INPUT = elaborated
 include tests/fourstate/fourstate.mk
+include tests/scan/scan.mk
 
 .PHONY: test model-test vectors-check unit bench mutants flow place early flow-checks reset-check \
   functional physical image
@@ -25,7 +26,7 @@ test:
 
 functional: model-test vectors-check unit fourstate fourstate-bad bench mutants
 
-physical: place early flow-checks reset-check
+physical: place early flow-checks reset-check scan-shift scan-shift-bad
 
 # reference model and its vectors
 model-test:
@@ -55,6 +56,9 @@ early: place
 
 flow-checks: place
 	$(MAKE) -C flow THREADS=$(THREADS) check check-bad
+
+# shift through every chain of the placed netlist
+scan-shift scan-shift-bad: place
 
 reset-check: place
 	python3 scripts/check_resets.py $(SYNTHESIZED)

@@ -45,12 +45,13 @@ Closed:
 - self-checking testbench of twelve runs, mutants and coverage above their bars;
 - constraints for `func` and `shift`, flow through global placement on the measured outline, with the floorplan, pin, grid and scan-plan checks;
 - the reset structure check (every flop reset by a synchronizer of its own clock), on the synthesized netlist;
+- the scan shift simulation through all 8 chains of the placed netlist: chains 0 to 6 hold 821 `core_clk` flops each and chain 7 the 225 `axi_clk` flops, and two random patterns come out unchanged (`make scan-shift`, cells from the kit's Liberty because its Verilog flops do not switch in Verilator);
 - the four-state reset simulation in Icarus: no control output is unknown from the first accepted edge after reset (`make fourstate`). Icarus 13 stops on the scheduler's struct member selects, so the simulation runs on the netlist that Yosys elaborates from the RTL, not on the source itself.
 
 Open (each stands in `signoff/pending` or below):
 - clock trees with the `A_CLK` schedule of the plan, timing repair, routing, GDS, and the first whole `signoff` run;
 - gate-level simulation, equivalence, crossings, power, IR drop, DRC and LVS, which need the routed database;
-- the scan shift simulation through every chain;
+- the scan shift simulation on the final netlist;
 - the `eco118` revision.
 
 The design is flat, so no flat-timing script across levels is needed.
