@@ -42,7 +42,7 @@ unit: unit-datapath unit-ports unit-engine
 
 # testbench and mutants through the sign-off command
 bench:
-	$(SIGNOFF) --only lock,design,bench -j $(THREADS) --out build/signoff-bench
+	$(SIGNOFF) --only lock,design,bench,coverage -j $(THREADS) --out build/signoff-bench
 
 mutants:
 	$(SIGNOFF) --only mutants -j $(THREADS) --out build/signoff-mutants

@@ -26,7 +26,7 @@ Clock trees, routing, GDS and a whole `signoff` run have not been done yet, so m
 | setup WNS at placement, slow corner, 8.771 ns | no worse than -0.44 ns | -0.06 ns (3 endpoints) | run r05 |
 | macro read paths at 8.474 ns, placement | met | +0.61 ns worst (`u_spectra_a2`) | run r05 |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | whole `signoff` run on the RTL of commit d528ba5 |
-| coverage | 90% lines and branches | 100% lines, 100% branches | whole `signoff` run on the RTL of commit d528ba5 (CI does not run it yet) |
+| coverage | 90% lines and branches | 100% lines, 100% branches | whole `signoff` run on the RTL of commit d528ba5 |
 | gate-level simulation of the synthesized netlist | every run passes | 12 of 12 runs pass | the same run; the final netlist does not exist yet |
 | early sign-off on the placed database | PARTIAL with no failure | PARTIAL: lock, sdc, constrained, exceptions pass | `signoff --early`, run r05 |
 | routed WNS and hold, DRC, LVS, IR drop | | not run | |
@@ -67,7 +67,7 @@ Known weaknesses:
 Tools: the `signoff` command (the project's sign-off), Verilator, Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Python 3 with NumPy, and pytest.
 
 ```
-make test                # the CI command: model, unit benches, testbench, mutants, flow to global placement and its checks
+make test                # the CI command: model, unit benches, testbench, coverage, mutants, flow to global placement and its checks
 make -C flow place       # synthesis, floorplan and global placement into build/flow
 make -C flow check       # post-placement checks of constraints, macros, supplies, floorplan and scan plan
 python3 model/schedule.py
