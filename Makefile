@@ -19,9 +19,10 @@ include tests/scan/scan.mk
 .PHONY: test model-test vectors-check unit bench mutants flow place early flow-checks reset-check \
   functional physical image
 
-# the continuous integration command; the functional and physical halves run side by side
+# the continuous integration command; the flow starts first and the functional
+# checks share the other job slots
 test:
-	$(MAKE) --no-print-directory -j 2 -O functional physical
+	$(MAKE) --no-print-directory -j 3 -O physical functional
 	@echo "test: 2 passed, 0 failed"
 
 functional: model-test vectors-check unit fourstate fourstate-bad bench mutants
