@@ -52,6 +52,9 @@ mutants:
 place:
 	$(MAKE) -C flow THREADS=$(THREADS) place image
 
+# the flow's own make decides what to rebuild; these files wait for it
+$(PLACED) $(SYNTHESIZED): place ;
+
 early: place
 	$(SIGNOFF) --early $(PLACED) -j $(THREADS) --out build/signoff-early
 
