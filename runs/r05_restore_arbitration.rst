@@ -4,6 +4,8 @@ r05: restore arbitration from registers
 Commit d528ba5 with the flow of ed2e280, four threads, 13 minutes from clean
 to global placement.
 The flow's checks and the early sign-off pass on this database.
+Synthesis gave 130,548 cells, 63,105 of them logic cells without the buffers
+that ABC leaves, and 5,972 flops; 73,723 instances after placement.
 
 ::
 

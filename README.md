@@ -19,7 +19,7 @@ Clock trees, routing, GDS and a whole `signoff` run have not been done yet, so m
 | block cycles, set swap to last beat | at most 24,000 | 22,843 | testbench `+test=workload`, `signoff --only bench`, commit d528ba5 |
 | block cycles, schedule model | at most 24,000 | 22,838 (two units), 42,806 (one unit) | `python3 model/schedule.py`, commit e2a2dd4 |
 | `BUTTERFLY_UNITS` | 1 to 2, 2 planned | 2 | the 24,000-cycle target needs two units |
-| cells at synthesis | about 31,000 planned, 62,000 in the limits | 62,879 logic cells and 5,974 flops (130,163 with the buffers that ABC leaves); 53,880 with one butterfly unit | run r01, `1_synth.odb`, commit 6e0ca3b |
+| cells at synthesis | about 31,000 planned, 62,000 in the limits | 63,105 logic cells and 5,972 flops (130,548 with the buffers that ABC leaves); first synthesis 62,879 (run r01); 53,880 with one butterfly unit | run r05, `1_synth.odb`, commit d528ba5 |
 | placed instances | | 73,723 (9,114 buffers, 5,972 flops) | run r05 |
 | utilization after placement | 52% | 53.8% | run r05, `flow/check_plan.tcl` |
 | die | about 3:1 | 3775.20 x 1273.86 um (core 3755.04 x 1251.18 um) | run r05 |
