@@ -68,3 +68,21 @@ reset-check: place
 	python3 scripts/check_resets.py $(SYNTHESIZED)
 	! python3 scripts/check_resets.py tests/cases/reset_bad.v > build/reset_bad.log
 	grep -q 'without a synchronizer' build/reset_bad.log
+
+# The flow from a clean checkout to GDS, then sign-off and the project's own
+# checks on the final database. They run one after the other under -k, so a
+# failed sign-off run does not stop the checks.
+FINAL_CHECKS =
+
+.PHONY: signoff signoff-run views
+
+signoff:
+	$(MAKE) -C flow THREADS=$(THREADS) gds
+	$(MAKE) -k -j 1 signoff-run $(FINAL_CHECKS)
+
+signoff-run:
+	$(SIGNOFF) -j $(THREADS) --out build/signoff-full
+
+# hand-off views of the base revision
+views:
+	$(MAKE) -C flow THREADS=$(THREADS) views

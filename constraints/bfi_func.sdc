@@ -1,8 +1,14 @@
-create_clock -name core_clk -period 8.771 [get_ports core_clk]
+# The eco118 revision sets CORE_PERIOD to 8.474.
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 8.771
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # axi_clk is core_clk divided by two at the top and arrives phase-aligned, so
 # paths between the two clocks are timed as synchronous and no group is declared
-create_clock -name axi_clk -period 17.542 -waveform {0.0 8.771} [get_ports axi_clk]
+create_clock -name axi_clk -period [expr {2 * $core_period}] -waveform [list 0.0 $core_period] [get_ports axi_clk]
 
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

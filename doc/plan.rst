@@ -578,30 +578,42 @@ Floorplan
 
 The outline is long and narrow, with the ten macros in two rows along its
 length and the logic in the spine between them.
+It is derived from the cell area measured after scan insertion and global
+placement of the frozen RTL (run r06), at 52% utilization and about 3:1.
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - plan estimate
-     - measured (run r02)
+     - first measurement (run r02)
+     - frozen outline (run r06)
    * - standard cells after scan, macros
      - 0.600 + 1.501 mm2
      - 0.948 + 1.501 mm2
+     - 1.026 + 1.501 mm2
    * - core area at 52%
      - 4.040 mm2
      - 4.698 mm2
+     - 4.858 mm2
    * - core at about 3:1, on 3.78 um rows and 0.48 um sites
      - 3480.00 x 1160.46 um
      - 3755.04 x 1251.18 um
+     - 3813.60 x 1273.86 um
    * - die, with 10.08 um and 11.34 um margins
      - 3500.16 x 1183.14 um
      - 3775.20 x 1273.86 um
+     - 3833.76 x 1296.54 um
+   * - die area
+     - 4.141 mm2
+     - 4.809 mm2
+     - 4.971 mm2 (4,970,623 um2)
 
-The measured outline is in use and is fixed at RTL freeze.
+The core height is 337 rows, and the width is the whole number of sites that
+gives at least the core area at that height.
 Along the length, four macros of 784.48 um, the 120 um stream gap and two
-channels of 10.08 um leave about 238 um at each end of a row.
-The spine between the rows is 868 um tall.
+channels of 10.08 um leave about 268 um at each end of a row.
+The spine between the rows is 891 um tall.
 
 .. list-table::
    :header-rows: 1

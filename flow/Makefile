@@ -16,25 +16,55 @@ KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIBS = $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C, \
   $(WORK)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(corner).lib)
 
-.PHONY: synth floorplan place image check check-place check-plan check-bad clean
+.PHONY: synth floorplan place dplace cts grt route final gds image measure measure-bad check check-place check-plan check-bad clean
 .NOTPARALLEL:
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_3_place_gp.odb
+dplace: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
 
 # each stage starts from the saved database of the one before
-$(RESULTS)/1_synth.odb: $(RTL_FILES) $(SRAM_LIBS) bfi/config.mk bfi/flow.sdc ../constraints/bfi_func.sdc
+$(RESULTS)/1_synth.odb: $(RTL_FILES) $(SRAM_LIBS) bfi/config.mk bfi/synth.mk bfi/flow.sdc ../constraints/bfi_func.sdc
 	$(if $(strip $(RTL_FILES)),,$(error no RTL files: design.json lists none, set RTL_FILES))
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb bfi/config.mk bfi/scan.tcl bfi/pins.tcl \
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb bfi/floorplan.mk bfi/scan.tcl bfi/pins.tcl \
   bfi/floorplan.tcl bfi/pdn.tcl lib/macros.tcl lib/tracks.tcl lib/fastroute.tcl lib/cut_rows.tcl
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb bfi/config.mk bfi/stitch.tcl \
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb bfi/place.mk bfi/stitch.tcl \
   lib/scan.tcl lib/global_connect.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb bfi/place.mk
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.odb bfi/cts.mk bfi/pre_cts.tcl
+	$(ORFS) do-4_1_cts
+
+# the macro clocks, axi_clk balance, the SDC after the tree and timing repair
+$(RESULTS)/4_cts.odb: $(RESULTS)/4_1_cts.odb bfi/cts.mk bfi/cts_schedule.tcl lib/clocks.tcl bfi/flow.sdc \
+  ../constraints/bfi_func.sdc
+	$(ORFS) run RUN_SCRIPT=bfi/cts_schedule.tcl RUN_LOG_NAME_STEM=4_2_cts_schedule
+	cp $(RESULTS)/4_2_cts_schedule.odb $@
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb bfi/route.mk lib/fastroute.tcl
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb lib/fill_early.tcl
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
 
 # a small palette picture of the placed block, for the run records
 image: $(RESULTS)/3_3_place_gp.odb lib/picture_dump.tcl lib/picture.py
@@ -91,5 +121,22 @@ check-bad: $(WORK)/settings.tcl
 	grep -q 'up to TopMetal1' $(WORK)/check_plan_bad.log
 	grep -q 'planned 8' $(WORK)/check_plan_bad.log
 
+# own measurements on the final database, with sign-off's extracted
+# parasitics when a whole sign-off run has written them
+MEASURE_DESIGN ?= $(RESULTS)/6_final.odb
+MEASURE_SPEF ?= ../build/signoff-full/parasitics
+MEASURE = MEASURE_SDC=../constraints/bfi_func.sdc SRAM_VIEWS=$(WORK)/lib FLOW_HOME=$(FLOW_HOME) $(OPENROAD) measure.tcl
+measure: $(MEASURE_DESIGN) lib/clocks.tcl
+	MEASURE_DESIGN=$< $(if $(wildcard $(MEASURE_SPEF)/slow.spef),MEASURE_SPEF_SLOW=$(MEASURE_SPEF)/slow.spef \
+	  MEASURE_SPEF_FAST=$(MEASURE_SPEF)/fast.spef) $(MEASURE) | tee $(WORK)/measure.log
+
+# the tree stage's database, before the macro clocks and the axi_clk balance
+measure-bad: $(RESULTS)/4_1_cts.odb lib/clocks.tcl
+	! MEASURE_DESIGN=$< $(MEASURE) > $(WORK)/measure_bad.log
+	grep -q 'A_CLK has no core_clk' $(WORK)/measure_bad.log
+	grep -q 'means .* apart at slow' $(WORK)/measure_bad.log
+
 clean:
 	rm -rf $(WORK)
+
+include views.mk

@@ -1,0 +1,26 @@
+# Setup and hold slack per clock at one corner, for a revision's constraints
+# on the final database, with sign-off's extracted parasitics.
+set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set corner $::env(SLACK_CORNER)
+set views [dict create \
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
+lassign [dict get $views $corner] cells sram
+read_db $::env(SLACK_DESIGN)
+read_liberty $kit/lib/$cells.lib
+read_liberty $::env(SRAM_VIEWS)/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram.lib
+set ::clock_tree_built 1
+read_sdc $::env(SLACK_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(SLACK_SPEF)
+
+foreach clock {core_clk axi_clk} {
+  foreach {check side} {setup max hold min} {
+    set ends [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -path_group $clock]
+    if {![llength $ends]} { error "no $check path to $clock" }
+    set end [lindex $ends 0]
+    puts [format "slack %s %s %s %.3f ns at %s" $corner $clock $check [expr {[get_property $end slack]}] \
+      [get_full_name [get_property $end endpoint]]]
+  }
+}
+report_tns
