@@ -72,12 +72,31 @@ reset-check: place
 # The flow from a clean checkout to GDS, then sign-off and the project's own
 # checks on the final database. They run one after the other under -k, so a
 # failed sign-off run does not stop the checks.
-FINAL_CHECKS =
+FINAL = build/flow/results/ihp-sg13g2/bfi/repaired
+FINAL_CHECKS = final-measure final-resets final-scan final-slack
+
+.PHONY: $(FINAL_CHECKS)
+
+final-measure:
+	$(MAKE) -C flow measure measure-bad
+
+final-resets:
+	python3 scripts/check_resets.py $(FINAL)/6_final.v
+
+final-scan:
+	$(MAKE) scan-shift scan-shift-bad SCAN_DATABASE=$(FINAL)/6_final.odb SCAN_BUILD=build/scan-final
+
+# slack per clock of the base database at 114 MHz and against the eco118
+# periods, with sign-off's parasitics (design review R12)
+final-slack:
+	$(MAKE) -C flow slack
 
 .PHONY: signoff signoff-run views
 
 signoff:
 	$(MAKE) -C flow THREADS=$(THREADS) gds
+	$(SIGNOFF) --only parasitics -D variant=base -j $(THREADS) --out build/signoff-base
+	$(MAKE) -C flow THREADS=$(THREADS) repaired
 	$(MAKE) -k -j 1 signoff-run $(FINAL_CHECKS)
 
 signoff-run:

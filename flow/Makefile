@@ -2,6 +2,7 @@ THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 WORK ?= ../build/flow
 RESULTS = $(WORK)/results/ihp-sg13g2/bfi/base
+REPAIRED = $(WORK)/results/ihp-sg13g2/bfi/repaired
 
 # sources as design.json lists them, relative to this folder
 design_list = $(addprefix ../,$(shell python3 -c 'import json; print(" ".join(json.load(open("../design.json"))["$(1)"] or []))' 2>/dev/null))
@@ -16,7 +17,7 @@ KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIBS = $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C, \
   $(WORK)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(corner).lib)
 
-.PHONY: synth floorplan place dplace cts grt route final gds image measure measure-bad check check-place check-plan check-bad clean
+.PHONY: synth floorplan place dplace cts grt route final gds repaired image image-final measure measure-bad slack check check-place check-plan check-bad clean
 .NOTPARALLEL:
 
 synth: $(RESULTS)/1_synth.odb
@@ -57,7 +58,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/4_1_cts.odb bfi/cts.mk bfi/cts_schedule.tcl lib
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb bfi/route.mk lib/fastroute.tcl
 	$(ORFS) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb lib/fill_early.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
@@ -66,10 +67,30 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
+# timing repair on the routed database with sign-off's parasitics, as the
+# variant 'repaired', and its GDS
+ECO_PARASITICS ?= ../build/signoff-base/parasitics
+repaired: $(REPAIRED)/6_final.gds
+
+$(REPAIRED)/6_1_fill.odb: $(RESULTS)/6_final.odb bfi/eco.tcl
+	test -s $(ECO_PARASITICS)/slow.spef && test -s $(ECO_PARASITICS)/fast.spef
+	$(ORFS) FLOW_VARIANT=repaired ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) \
+	  run RUN_SCRIPT=bfi/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+$(REPAIRED)/6_final.odb: $(REPAIRED)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=repaired do-6_report
+
+$(REPAIRED)/6_final.gds: $(REPAIRED)/6_final.odb
+	$(ORFS) FLOW_VARIANT=repaired do-gds
+
 # a small palette picture of the placed block, for the run records
 image: $(RESULTS)/3_3_place_gp.odb lib/picture_dump.tcl lib/picture.py
 	PICTURE_DESIGN=$< PICTURE_BOXES=$(WORK)/boxes.txt $(OPENROAD) lib/picture_dump.tcl
 	python3 lib/picture.py $(WORK)/boxes.txt $(WORK)/bfi_place.png
+
+image-final: $(REPAIRED)/6_final.odb lib/picture_dump.tcl lib/picture.py
+	PICTURE_DESIGN=$< PICTURE_BOXES=$(WORK)/boxes_final.txt $(OPENROAD) lib/picture_dump.tcl
+	python3 lib/picture.py $(WORK)/boxes_final.txt $(WORK)/bfi_final.png
 
 # The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, a units
 # slip for the 0.064 pF that their own tables reach, and the resizer stops on
@@ -82,7 +103,7 @@ $(WORK)/lib/%.lib: $(KIT_LIB)/%.lib
 # flow settings that the checks hold the design to
 SETTINGS = PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FUNC_SDC DIE_WIDTH DIE_HEIGHT \
   STREAM_GAP MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS
-$(WORK)/settings.tcl: bfi/config.mk
+$(WORK)/settings.tcl: bfi/config.mk bfi/synth.mk bfi/floorplan.mk bfi/place.mk bfi/route.mk
 	mkdir -p $(@D)
 	$(ORFS) $(addprefix print-,$(SETTINGS)) | sed -n 's/^\([A-Z_]*\): \(.*\)$$/set env(\1) {\2}/p' > $@
 	test `wc -l < $@` -eq $(words $(SETTINGS))
@@ -123,7 +144,7 @@ check-bad: $(WORK)/settings.tcl
 
 # own measurements on the final database, with sign-off's extracted
 # parasitics when a whole sign-off run has written them
-MEASURE_DESIGN ?= $(RESULTS)/6_final.odb
+MEASURE_DESIGN ?= $(REPAIRED)/6_final.odb
 MEASURE_SPEF ?= ../build/signoff-full/parasitics
 MEASURE = MEASURE_SDC=../constraints/bfi_func.sdc SRAM_VIEWS=$(WORK)/lib FLOW_HOME=$(FLOW_HOME) $(OPENROAD) measure.tcl
 measure: $(MEASURE_DESIGN) lib/clocks.tcl
@@ -135,6 +156,23 @@ measure-bad: $(RESULTS)/4_1_cts.odb lib/clocks.tcl
 	! MEASURE_DESIGN=$< $(MEASURE) > $(WORK)/measure_bad.log
 	grep -q 'A_CLK has no core_clk' $(WORK)/measure_bad.log
 	grep -q 'means .* apart at slow' $(WORK)/measure_bad.log
+
+# slack per clock and at the macro pins, one session a corner, in func at the
+# base and the eco118 periods and in shift
+SLACK_PARASITICS ?= ../build/signoff-full/parasitics
+slack_run = CORE_PERIOD=$(2) SLACK_CORNER=$(3) SLACK_DESIGN=$< SLACK_SDC=../constraints/bfi_$(1).sdc \
+	SLACK_SPEF=$(SLACK_PARASITICS)/$(3).spef SRAM_VIEWS=$(WORK)/lib FLOW_HOME=$(FLOW_HOME) \
+	$(OPENROAD) slack.tcl | sed -n "s/^slack /$(1) $(2) /p"
+slack: $(REPAIRED)/6_final.odb slack.tcl
+	for corner in slow fast; do \
+	  test -s $(SLACK_PARASITICS)/$$corner.spef || { echo "no parasitics $(SLACK_PARASITICS)/$$corner.spef"; exit 1; }; \
+	done
+	{ for corner in slow fast; do \
+	  $(call slack_run,func,8.771,$$corner); \
+	  $(call slack_run,func,8.474,$$corner); \
+	  $(call slack_run,shift,40,$$corner); \
+	done; } | tee $(WORK)/slack.log
+	test `grep -c '^[a-z]* [0-9.]* [a-z]* ' $(WORK)/slack.log` -eq 42
 
 clean:
 	rm -rf $(WORK)

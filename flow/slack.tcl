@@ -1,5 +1,3 @@
-# Setup and hold slack per clock at one corner, for a revision's constraints
-# on the final database, with sign-off's extracted parasitics.
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner $::env(SLACK_CORNER)
 set views [dict create \
@@ -19,8 +17,23 @@ foreach clock {core_clk axi_clk} {
     set ends [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -path_group $clock]
     if {![llength $ends]} { error "no $check path to $clock" }
     set end [lindex $ends 0]
-    puts [format "slack %s %s %s %.3f ns at %s" $corner $clock $check [expr {[get_property $end slack]}] \
+    puts [format "slack %s %s %s %.3f ns at %s" $corner $clock $check [get_property $end slack] \
       [get_full_name [get_property $end endpoint]]]
   }
 }
-report_tns
+
+# macro pins: inputs for R8 and R9, read data at the capture flops
+set macro_inputs [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"]
+foreach {check side} {setup max hold min} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -to $macro_inputs]
+  if {![llength $ends]} { error "no $check path to a macro input" }
+  set end [lindex $ends 0]
+  puts [format "slack %s macro_inputs %s %.3f ns at %s" $corner $check [get_property $end slack] \
+    [get_full_name [get_property $end endpoint]]]
+}
+set macro_outputs [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == output"]
+set ends [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 -through $macro_outputs]
+if {![llength $ends]} { error "no setup path from a macro output" }
+set end [lindex $ends 0]
+puts [format "slack %s macro_reads setup %.3f ns at %s" $corner [get_property $end slack] \
+  [get_full_name [get_property $end endpoint]]]

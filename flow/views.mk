@@ -1,6 +1,6 @@
 VIEWS ?= ../build/views
-VIEW_DESIGN ?= $(RESULTS)/6_final.odb
-VIEW_GDS ?= $(RESULTS)/6_final.gds
+VIEW_DESIGN ?= $(REPAIRED)/6_final.odb
+VIEW_GDS ?= $(REPAIRED)/6_final.gds
 VIEW_SDC ?= ../constraints/bfi_func.sdc
 VIEW_PARASITICS ?= extract
 VIEW_CORNERS = slow typ fast

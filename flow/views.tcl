@@ -88,17 +88,8 @@ write_timing_model -library_name bfi_$corner -cell_name bfi $liberty
 if {$corner eq "typ"} {
   write_abstract_lef -bloat_occupied_layers $lef
 
-  set physical {}
-  foreach library [[ord::get_db] getLibs] {
-    foreach master [$library getMasters] {
-      set signal 0
-      foreach term [$master getMTerms] {
-        if {[$term getSigType] ni {POWER GROUND}} { set signal 1 }
-      }
-      if {!$signal} { lappend physical [$master getName] }
-    }
-  }
-  write_verilog -remove_cells $physical $netlist
+  source [file join [file dirname [info script]] lib physical_only.tcl]
+  write_verilog -remove_cells [physical_only_masters] $netlist
 }
 
 foreach file $written {

@@ -1,10 +1,15 @@
 include = "signoff/bfi.limits.toml"
 design = "design.json"
 
+# the final layout is the routed base after timing repair; '-D variant=base'
+# reads the routed database before it
+[vars]
+variant = "repaired"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/bfi/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/bfi/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/bfi/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/bfi/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/bfi/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -55,3 +60,10 @@ scheme = "other"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets inactive while shifting"
+
+# scan chains are stitched after placement; the RTL ties scan_out low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "eight scan chains are stitched by location after global placement, and the RTL ties scan_out low"

@@ -5,11 +5,16 @@
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# fill: no decap cells, whose Metal1 breaks the kit's rules beside routed
-# wires; placed before detailed routing, so the router sees them
+# fill without decap cells, whose Metal1 breaks the kit's rules beside
+# routed wires; placed after detailed routing, since the router's antenna
+# repair needs free sites for its diodes (run r07)
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export PRE_DETAIL_ROUTE_TCL = lib/fill_early.tcl
 
 # antenna repair after global and after detailed routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Timing is repaired after the tree with placement parasitics and after
+# detailed routing with extracted ones. Hold repair at global route stalled
+# for over ten minutes on one macro address pin (run r07).
+export SKIP_INCREMENTAL_REPAIR = 1

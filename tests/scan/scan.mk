@@ -16,7 +16,7 @@ SCAN_VERILATOR = verilator --binary --timing -j $(SCAN_THREADS) --build-jobs $(S
 .PHONY: scan-shift scan-shift-bad
 
 # netlist of the placed database
-$(SCAN_BUILD)/bfi.v: $(SCAN_DATABASE) tests/scan/write_netlist.tcl
+$(SCAN_BUILD)/bfi.v: $(SCAN_DATABASE) tests/scan/write_netlist.tcl flow/lib/physical_only.tcl
 	@mkdir -p $(@D)
 	SCAN_DATABASE=$< SCAN_NETLIST=$@ openroad -no_init -no_splash -exit -threads $(SCAN_THREADS) \
 	  tests/scan/write_netlist.tcl > $(SCAN_BUILD)/netlist.log 2>&1 || { tail -20 $(SCAN_BUILD)/netlist.log; exit 1; }
