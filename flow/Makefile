@@ -64,7 +64,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb bfi/finish.mk
 	$(ORFS) do-gds
 
 # timing repair on the routed database with sign-off's parasitics, as the
@@ -73,14 +73,14 @@ ECO_PARASITICS ?= ../build/signoff-base/parasitics
 repaired: $(REPAIRED)/6_final.gds
 
 $(REPAIRED)/6_1_fill.odb: $(RESULTS)/6_final.odb bfi/eco.tcl
-	test -s $(ECO_PARASITICS)/slow.spef && test -s $(ECO_PARASITICS)/fast.spef
+	test -s $(ECO_PARASITICS)/slow_1p08V_125C.spef && test -s $(ECO_PARASITICS)/fast_1p32V_m40C.spef
 	$(ORFS) FLOW_VARIANT=repaired ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) \
 	  run RUN_SCRIPT=bfi/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
 $(REPAIRED)/6_final.odb: $(REPAIRED)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=repaired do-6_report
 
-$(REPAIRED)/6_final.gds: $(REPAIRED)/6_final.odb
+$(REPAIRED)/6_final.gds: $(REPAIRED)/6_final.odb bfi/finish.mk
 	$(ORFS) FLOW_VARIANT=repaired do-gds
 
 # a small palette picture of the placed block, for the run records
@@ -103,7 +103,7 @@ $(WORK)/lib/%.lib: $(KIT_LIB)/%.lib
 # flow settings that the checks hold the design to
 SETTINGS = PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FUNC_SDC DIE_WIDTH DIE_HEIGHT \
   STREAM_GAP MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS
-$(WORK)/settings.tcl: bfi/config.mk bfi/synth.mk bfi/floorplan.mk bfi/place.mk bfi/route.mk
+$(WORK)/settings.tcl: bfi/config.mk bfi/synth.mk bfi/floorplan.mk bfi/place.mk bfi/route.mk bfi/finish.mk
 	mkdir -p $(@D)
 	$(ORFS) $(addprefix print-,$(SETTINGS)) | sed -n 's/^\([A-Z_]*\): \(.*\)$$/set env(\1) {\2}/p' > $@
 	test `wc -l < $@` -eq $(words $(SETTINGS))
@@ -148,8 +148,9 @@ MEASURE_DESIGN ?= $(REPAIRED)/6_final.odb
 MEASURE_SPEF ?= ../build/signoff-full/parasitics
 MEASURE = MEASURE_SDC=../constraints/bfi_func.sdc SRAM_VIEWS=$(WORK)/lib FLOW_HOME=$(FLOW_HOME) $(OPENROAD) measure.tcl
 measure: $(MEASURE_DESIGN) lib/clocks.tcl
-	MEASURE_DESIGN=$< $(if $(wildcard $(MEASURE_SPEF)/slow.spef),MEASURE_SPEF_SLOW=$(MEASURE_SPEF)/slow.spef \
-	  MEASURE_SPEF_FAST=$(MEASURE_SPEF)/fast.spef) $(MEASURE) | tee $(WORK)/measure.log
+	MEASURE_DESIGN=$< $(if $(wildcard $(MEASURE_SPEF)/slow_1p08V_125C.spef), \
+	  MEASURE_SPEF_SLOW=$(MEASURE_SPEF)/slow_1p08V_125C.spef MEASURE_SPEF_FAST=$(MEASURE_SPEF)/fast_1p32V_m40C.spef) \
+	  $(MEASURE) > $(WORK)/measure.log; status=$$?; cat $(WORK)/measure.log; exit $$status
 
 # the tree stage's database, before the macro clocks and the axi_clk balance
 measure-bad: $(RESULTS)/4_1_cts.odb lib/clocks.tcl
@@ -160,17 +161,16 @@ measure-bad: $(RESULTS)/4_1_cts.odb lib/clocks.tcl
 # slack per clock and at the macro pins, one session a corner, in func at the
 # base and the eco118 periods and in shift
 SLACK_PARASITICS ?= ../build/signoff-full/parasitics
-slack_run = CORE_PERIOD=$(2) SLACK_CORNER=$(3) SLACK_DESIGN=$< SLACK_SDC=../constraints/bfi_$(1).sdc \
-	SLACK_SPEF=$(SLACK_PARASITICS)/$(3).spef SRAM_VIEWS=$(WORK)/lib FLOW_HOME=$(FLOW_HOME) \
+slack_run = CORE_PERIOD=$(2) SLACK_CORNER=$$corner SLACK_DESIGN=$< SLACK_SDC=../constraints/bfi_$(1).sdc \
+	SLACK_SPEF=$(SLACK_PARASITICS)/$$view.spef SRAM_VIEWS=$(WORK)/lib FLOW_HOME=$(FLOW_HOME) \
 	$(OPENROAD) slack.tcl | sed -n "s/^slack /$(1) $(2) /p"
 slack: $(REPAIRED)/6_final.odb slack.tcl
-	for corner in slow fast; do \
-	  test -s $(SLACK_PARASITICS)/$$corner.spef || { echo "no parasitics $(SLACK_PARASITICS)/$$corner.spef"; exit 1; }; \
-	done
-	{ for corner in slow fast; do \
-	  $(call slack_run,func,8.771,$$corner); \
-	  $(call slack_run,func,8.474,$$corner); \
-	  $(call slack_run,shift,40,$$corner); \
+	{ for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  corner=$${pair%%:*}; view=$${pair#*:}; \
+	  test -s $(SLACK_PARASITICS)/$$view.spef || { echo "no parasitics $(SLACK_PARASITICS)/$$view.spef"; exit 1; }; \
+	  $(call slack_run,func,8.771); \
+	  $(call slack_run,func,8.474); \
+	  $(call slack_run,shift,40); \
 	done; } | tee $(WORK)/slack.log
 	test `grep -c '^[a-z]* [0-9.]* [a-z]* ' $(WORK)/slack.log` -eq 42
 

@@ -73,5 +73,27 @@ committed unchanged after those runs.
      - 1.025
      - r05_restore_arbitration.rst
 
+   * - r06
+     - this record's commit, RTL d528ba5
+     - global placement
+     - -0.34
+     - -0.68
+     - not run
+     - not run
+     - not run
+     - 1.026
+     - r06_frozen_outline.rst
+   * - r07
+     - this record's commit, RTL d528ba5
+     - GDS, whole sign-off
+     - -0.414 (extracted)
+     - -1.193
+     - +0.039 (fast)
+     - 0
+     - router 0; deck not finished
+     - 1.118
+     - r07_first_full_pass.rst
+
+``bfi_final.png`` is the routed layout of r07 (``make -C flow image-final``).
 ``bfi_place.png`` is the picture of r05, written by ``make -C flow image``
 (``flow/lib/picture_dump.tcl`` and ``flow/lib/picture.py``).

@@ -1,6 +1,9 @@
 include = "signoff/bfi.limits.toml"
 design = "design.json"
 
+# flat at about 80,000 instances: drc, lvs and the proofs take long
+patience = 3
+
 # the final layout is the routed base after timing repair; '-D variant=base'
 # reads the routed database before it
 [vars]
@@ -67,3 +70,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "eight scan chains are stitched by location after global placement, and the RTL ties scan_out low"
+
+# AXI4-Lite words are aligned, and the only responses are OKAY and SLVERR
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "addresses are word aligned, so bits 1:0 are ignored (interface, AXI4-Lite registers)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the responses are OKAY (0) and SLVERR (2), so bit 0 of each is always 0"

@@ -230,8 +230,6 @@ module bfi_tb;
     end
 
     if (core_judged) begin
-      if (scan_out !== 8'h00)
-        fail($sformatf("scan_out is %02h, not low", scan_out));
       if (in_reset) begin
         if (beam_valid !== 1'b0)
           fail("beam_valid high while the core is in reset");

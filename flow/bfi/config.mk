@@ -25,3 +25,4 @@ include $(STAGE_SETTINGS)floorplan.mk
 include $(STAGE_SETTINGS)place.mk
 include $(STAGE_SETTINGS)cts.mk
 include $(STAGE_SETTINGS)route.mk
+include $(STAGE_SETTINGS)finish.mk

@@ -4,8 +4,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../base/6_final.odb ../base/6_final.sdc
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(ECO_PARASITICS)/slow.spef
-read_spef -corner fast $::env(ECO_PARASITICS)/fast.spef
+read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
 
 puts "eco: before"
 report_worst_slack -max
@@ -29,13 +29,24 @@ proc net_pins {} {
 }
 set before [net_pins]
 
+# The kit's fill cells are plain CORE cells, which remove_fillers leaves.
+set fill 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    odb::dbInst_destroy $inst
+    incr fill
+  }
+}
+puts "eco: $fill fill cells taken out"
+
 # only new and resized cells move
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
-remove_fillers
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+repair_design_helper
 repair_timing_helper
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
@@ -56,11 +67,9 @@ puts "eco: $touched nets to route again"
 
 global_route -end_incremental
 if {$touched} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
   if {[repair_antennas]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-      -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
   }
   check_antennas
 }
