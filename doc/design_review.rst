@@ -86,14 +86,16 @@ Rows whose test or run does not exist yet are listed in ``signoff/pending``.
      - Only ``A_DOUT`` is registered at the pin edge; the issue and write-back
        registers drive the macros directly, and the write-back lands in cycle 9.
      - RTL assertion in ``bfi_scheduler``; slow-corner timing of every macro
-       input at 8.474 ns (run r05 at placement, ideal clocks: +1.15 ns worst;
-       after the clock tree: not run yet)
+       input (``make -C flow slack``, run r07 after routing: +0.084 ns at
+       8.771 ns, -0.213 ns at 8.474 ns, open)
    * - R9
      - With ``A_CLK`` level with its drivers, short routes missed the macros'
        input hold of about 1 ns at the slow corner.
      - medium
      - Each ``A_CLK`` is scheduled ahead of the registers that drive its inputs.
-     - hold on every macro input after the clock tree, both modes and corners
+     - hold on every macro input after routing, both modes and corners
+       (``make -C flow slack``, run r07: +0.039 ns worst, fast corner); lead
+       0.40 to 0.66 ns at the slow corner (``flow/measure.tcl``)
    * - R10
      - An asynchronous reset edge could land in the setup window of a crossing
        flop or a macro control flop.
@@ -115,7 +117,8 @@ Rows whose test or run does not exist yet are listed in ``signoff/pending``.
      - low
      - The base database is timed against the ``eco118`` constraints for both
        clocks before the ECO starts.
-     - the first ECO run record
+     - ``make -C flow slack`` at 8.474 ns on the routed base (run r07:
+       ``core_clk`` setup -0.711 ns, ``axi_clk`` +3.363 ns)
    * - R13
      - Correlation with the conjugate replica wraps the last 32 outputs of each
        inverse FFT, not the first 32, so discarding 0 to 31 sends 32 wrong
