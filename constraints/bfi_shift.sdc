@@ -58,7 +58,9 @@ set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
 # resets
 # Both resets are asynchronous at the ports. With test_mode high they bypass
 # the bfi_reset_sync instances and reach every reset pin, so the whole reset
-# net is bounded. Removal is not checked because the tester holds both resets
-# released while it shifts.
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
+# net is bounded. The tester drives them like the scan inputs, whose budget is
+# 10 ns of the 40 ns shift period, and holds both released while it shifts, so
+# removal is not checked. (In the functional mode the resets reach only the
+# synchronizers and keep 5 ns; the flow times the bypass at 5 ns too.)
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]

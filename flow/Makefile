@@ -55,7 +55,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/4_1_cts.odb bfi/cts.mk bfi/cts_schedule.tcl lib
 	$(ORFS) run RUN_SCRIPT=bfi/cts_schedule.tcl RUN_LOG_NAME_STEM=4_2_cts_schedule
 	cp $(RESULTS)/4_2_cts_schedule.odb $@
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb bfi/route.mk lib/fastroute.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb bfi/route.mk bfi/grt_repair.tcl lib/fastroute.tcl
 	$(ORFS) do-5_1_grt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb

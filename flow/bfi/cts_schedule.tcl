@@ -96,14 +96,20 @@ for {set round 0} {$round < 6} {incr round} {
     set name [$inst getName]
     lassign [buffer_site $inst] bx by
     set best ""
-    foreach tap $taps {
-      lassign $tap net t x y
-      if {abs($x - $bx) + abs($y - $by) > $reach($name)} continue
-      if {[dict exists $used [$net getName]]} continue
-      set err [expr {abs($t + $beyond($name) - $target)}]
-      if {$best eq "" || $err < [lindex $best 0]} { set best [list $err $net $t] }
+    while {$best eq ""} {
+      foreach tap $taps {
+        lassign $tap net t x y
+        if {abs($x - $bx) + abs($y - $by) > $reach($name)} continue
+        if {[dict exists $used [$net getName]]} continue
+        set err [expr {abs($t + $beyond($name) - $target)}]
+        if {$best eq "" || $err < [lindex $best 0]} { set best [list $err $net $t] }
+      }
+      # none free within reach: look 300 um further, up to the die's width
+      if {$best eq ""} {
+        if {$reach($name) > [[$block getDieArea] dx]} { error "cts_schedule: no free tree net for $name" }
+        set reach($name) [expr {$reach($name) + 300 * $dbu}]
+      }
     }
-    if {$best eq ""} { error "cts_schedule: no tree net within reach of $name" }
     lassign $best err net t
     dict set used [$net getName] 1
     set tap_arrival($name) $t
@@ -133,8 +139,44 @@ for {set round 0} {$round < 6} {incr round} {
     set off($name) [expr {abs($t - $target) > 0.1}]
     if {$off($name)} { set reach($name) [expr {$reach($name) + 300 * $dbu}] }
     puts [format "cts_schedule: round %d %s/A_CLK %.3f ns, lead %.3f ns" $round $name $t [expr {$mean - $t}]]
+    set buffer [$block findInst "macro_clkbuf_[regsub -all {[^A-Za-z0-9]} $name _]"]
+    if {![info exists best_error($name)] || abs($t - $target) < $best_error($name)} {
+      set best_error($name) [expr {abs($t - $target)}]
+      set best_net($name) [[$buffer findITerm A] getNet]
+    }
   }
   if {$worst < 0.1} break
+}
+
+# A later round can move a macro further from its target than an earlier
+# one did: each macro goes back to the tree net that came closest, unless
+# another macro now uses that net.
+set taken {}
+foreach inst $macros {
+  set buffer [$block findInst "macro_clkbuf_[regsub -all {[^A-Za-z0-9]} [$inst getName] _]"]
+  dict set taken [[[$buffer findITerm A] getNet] getName] 1
+}
+set restored 0
+foreach inst $macros {
+  set name [$inst getName]
+  set buffer [$block findInst "macro_clkbuf_[regsub -all {[^A-Za-z0-9]} $name _]"]
+  set now [[$buffer findITerm A] getNet]
+  if {[$now getName] eq [$best_net($name) getName]} continue
+  if {[dict exists $taken [$best_net($name) getName]]} continue
+  dict unset taken [$now getName]
+  dict set taken [$best_net($name) getName] 1
+  connect_macro $inst $best_net($name)
+  incr restored
+}
+if {$restored} {
+  detailed_placement
+  estimate_parasitics -placement
+  set mean [register_mean core_clk $corner]
+  foreach inst $macros {
+    set name [$inst getName]
+    set t [::bfi_clocks::arrival [get_pins "$name/A_CLK"] core_clk $corner]
+    puts [format "cts_schedule: closest %s/A_CLK %.3f ns, lead %.3f ns" $name $t [expr {$mean - $t}]]
+  }
 }
 
 # axi_clk balance

@@ -29,6 +29,70 @@ proc net_pins {} {
 }
 set before [net_pins]
 
+# axi_clk balance
+# The tree stage hung delay cells between the axi_clk port and its tree's root
+# to bring the register means together with placement parasitics. Routed
+# wires move them apart (run r07: axi_clk 0.372 ns late at slow), so the
+# cells whose removal best closes the gap at slow, with sign-off's
+# parasitics, are taken out here.
+source [file join $::env(DESIGN_DIR) .. lib clocks.tcl]
+proc register_mean {clock corner} {
+  lassign [::bfi_clocks::stats [::bfi_clocks::registers $clock $corner]] n lo mean hi
+  return $mean
+}
+proc axi_delay_chain {} {
+  set chain {}
+  set net [[ord::get_db_block] findNet axi_clk]
+  while {1} {
+    set next ""
+    foreach it [$net getITerms] {
+      if {[string match axi_clk_delay* [[$it getInst] getName]]} { set next [$it getInst] }
+    }
+    if {$next eq ""} break
+    lappend chain $next
+    set net [[$next findITerm X] getNet]
+  }
+  return $chain
+}
+set gap [expr {[register_mean axi_clk slow] - [register_mean core_clk slow]}]
+set chain [axi_delay_chain]
+set delays {}
+foreach inst $chain {
+  set name [$inst getName]
+  lappend delays [expr {[::bfi_clocks::arrival [get_pins $name/X] axi_clk slow] - \
+    [::bfi_clocks::arrival [get_pins $name/A] axi_clk slow]}]
+}
+puts [format "eco: axi_clk %+.3f ns from core_clk at slow, %d delay cells of %s ns" $gap [llength $chain] $delays]
+set best_mask 0
+set best_removed 0.0
+set best_error [expr {abs($gap)}]
+for {set mask 1} {$mask < (1 << [llength $chain])} {incr mask} {
+  set removed 0.0
+  for {set i 0} {$i < [llength $chain]} {incr i} {
+    if {$mask & (1 << $i)} { set removed [expr {$removed + [lindex $delays $i]}] }
+  }
+  if {abs($gap - $removed) < $best_error - 0.02} {
+    set best_mask $mask
+    set best_removed $removed
+    set best_error [expr {abs($gap - $removed)}]
+  }
+}
+for {set i 0} {$i < [llength $chain]} {incr i} {
+  if {!($best_mask & (1 << $i))} continue
+  set inst [lindex $chain $i]
+  set in [[$inst findITerm A] getNet]
+  set out [[$inst findITerm X] getNet]
+  puts "eco: [$inst getName] taken out of the axi_clk root"
+  foreach it [$out getITerms] {
+    if {[$it getInst] eq $inst} continue
+    $it disconnect
+    $it connect $in
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+}
+puts [format "eco: axi_clk expected %+.3f ns from core_clk at slow" [expr {$gap - $best_removed}]]
+
 # The kit's fill cells are plain CORE cells, which remove_fillers leaves.
 set fill 0
 foreach inst [$block getInsts] {

@@ -11,3 +11,9 @@ export POST_GLOBAL_PLACE_TCL = lib/global_connect.tcl
 # The cells fill under a third of the free area. Routability passes doubled
 # the placement time and left global-route usage unchanged.
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# Slew and capacitance are repaired with 20% to spare, so that routed wires
+# stay within the limits: with none, the repaired database of run r07 had 33
+# slew and 15 capacitance misses at sign-off, most on macro data inputs.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20

@@ -14,7 +14,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# Timing is repaired after the tree with placement parasitics and after
-# detailed routing with extracted ones. Hold repair at global route stalled
-# for over ten minutes on one macro address pin (run r07).
+# Timing is repaired after the tree with placement parasitics, after global
+# routing by bfi/grt_repair.tcl (slew, capacitance, fanout and setup) and on
+# the routed database with extracted ones. The stage's own repair stays off:
+# its hold pass stalled for over ten minutes on one macro address pin (run r07).
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/grt_repair.tcl
