@@ -93,14 +93,19 @@ final-slack:
 
 .PHONY: signoff signoff-run views
 
+# The recorded runs used eight threads; the routers' results depend on it.
+SIGNOFF_THREADS = 8
+
 signoff:
-	$(MAKE) -C flow THREADS=$(THREADS) gds
-	$(SIGNOFF) --only parasitics -D variant=base -j $(THREADS) --out build/signoff-base
-	$(MAKE) -C flow THREADS=$(THREADS) repaired
+	$(MAKE) -C flow THREADS=$(SIGNOFF_THREADS) gds
+	$(SIGNOFF) --only parasitics -D variant=base -j $(SIGNOFF_THREADS) --out build/signoff-base
+	$(MAKE) -C flow THREADS=$(SIGNOFF_THREADS) eco1
+	$(SIGNOFF) --only parasitics -D variant=eco1 -j $(SIGNOFF_THREADS) --out build/signoff-eco1
+	$(MAKE) -C flow THREADS=$(SIGNOFF_THREADS) repaired
 	$(MAKE) -k -j 1 signoff-run $(FINAL_CHECKS)
 
 signoff-run:
-	$(SIGNOFF) -j $(THREADS) --out build/signoff-full
+	$(SIGNOFF) --record -j $(SIGNOFF_THREADS) --out build/signoff-full
 
 # hand-off views of the base revision
 views:

@@ -2,6 +2,7 @@ THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 WORK ?= ../build/flow
 RESULTS = $(WORK)/results/ihp-sg13g2/bfi/base
+ECO1 = $(WORK)/results/ihp-sg13g2/bfi/eco1
 REPAIRED = $(WORK)/results/ihp-sg13g2/bfi/repaired
 
 # sources as design.json lists them, relative to this folder
@@ -17,7 +18,7 @@ KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIBS = $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C, \
   $(WORK)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(corner).lib)
 
-.PHONY: synth floorplan place dplace cts grt route final gds repaired image image-final measure measure-bad slack check check-place check-plan check-bad clean
+.PHONY: synth floorplan place dplace cts grt route final gds eco1 repaired image image-final measure measure-bad slack check check-place check-plan check-bad clean
 .NOTPARALLEL:
 
 synth: $(RESULTS)/1_synth.odb
@@ -67,18 +68,36 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb bfi/finish.mk
 	$(ORFS) do-gds
 
-# timing repair on the routed database with sign-off's parasitics, as the
-# variant 'repaired', and its GDS
-ECO_PARASITICS ?= ../build/signoff-base/parasitics
+# Timing repair on the routed database with sign-off's parasitics, in two
+# rounds: 'eco1' from the base with the base's parasitics, and 'repaired'
+# from eco1 with eco1's, which sees the wires of the nets that the first
+# round added (run r08: a 476 fF fanout buffer net and 15 slew misses after
+# one round). Each round has its GDS.
+ECO1_PARASITICS ?= ../build/signoff-base/parasitics
+ECO_PARASITICS ?= ../build/signoff-eco1/parasitics
+eco1: $(ECO1)/6_final.gds
 repaired: $(REPAIRED)/6_final.gds
 
-$(REPAIRED)/6_1_fill.odb: $(RESULTS)/6_final.odb bfi/eco.tcl
-	test -s $(ECO_PARASITICS)/slow_1p08V_125C.spef && test -s $(ECO_PARASITICS)/fast_1p32V_m40C.spef
-	$(ORFS) FLOW_VARIANT=repaired ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) \
-	  run RUN_SCRIPT=bfi/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+eco_round = test -s $(2)/slow_1p08V_125C.spef && test -s $(2)/fast_1p32V_m40C.spef && \
+  $(ORFS) FLOW_VARIANT=$(1) ECO_SOURCE=$(3) ECO_PARASITICS=$(abspath $(2)) \
+  run RUN_SCRIPT=bfi/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+$(ECO1)/6_1_fill.odb: $(RESULTS)/6_final.odb bfi/eco.tcl lib/clocks.tcl lib/split_long_nets.tcl
+	$(call eco_round,eco1,$(ECO1_PARASITICS),base)
+
+$(REPAIRED)/6_1_fill.odb: $(ECO1)/6_final.odb bfi/eco.tcl lib/clocks.tcl lib/split_long_nets.tcl
+	$(call eco_round,repaired,$(ECO_PARASITICS),eco1)
+
+$(ECO1)/6_final.odb: $(ECO1)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco1 do-6_report
+	cp $(ECO1)/6_1_fill.sdc $(ECO1)/6_final.sdc
+
+$(ECO1)/6_final.gds: $(ECO1)/6_final.odb bfi/finish.mk
+	$(ORFS) FLOW_VARIANT=eco1 do-gds
 
 $(REPAIRED)/6_final.odb: $(REPAIRED)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=repaired do-6_report
+	cp $(REPAIRED)/6_1_fill.sdc $(REPAIRED)/6_final.sdc
 
 $(REPAIRED)/6_final.gds: $(REPAIRED)/6_final.odb bfi/finish.mk
 	$(ORFS) FLOW_VARIANT=repaired do-gds

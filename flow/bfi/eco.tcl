@@ -1,8 +1,11 @@
-# Timing repair on the routed base database with sign-off's extracted
-# parasitics, then an incremental route of what the repair changed. Written
-# as 6_1_fill of the variant 'repaired', whose final stages make the GDS.
+# Timing repair on a routed database with sign-off's extracted parasitics,
+# then an incremental route of what the repair changed. ECO_SOURCE names the
+# variant that is read: the first round reads 'base' and is written as
+# 6_1_fill of the variant 'eco1', the second reads 'eco1' and is written as
+# the variant 'repaired'; their final stages make the GDS. The nets that a
+# round adds have no extracted parasitics until the next round reads them.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../base/6_final.odb ../base/6_final.sdc
+load_design ../$::env(ECO_SOURCE)/6_final.odb ../$::env(ECO_SOURCE)/6_final.sdc
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
@@ -46,6 +49,7 @@ proc axi_delay_chain {} {
   while {1} {
     set next ""
     foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} continue
       if {[string match axi_clk_delay* [[$it getInst] getName]]} { set next [$it getInst] }
     }
     if {$next eq ""} break
@@ -112,6 +116,8 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
 repair_timing_helper
+source [file join $::env(DESIGN_DIR) .. lib split_long_nets.tcl]
+puts "eco: [::split_long_nets sg13g2_buf_8] long nets split"
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }

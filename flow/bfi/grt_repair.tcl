@@ -1,5 +1,4 @@
-# Sourced by the global route stage after routing and antenna repair
-# (POST_GLOBAL_ROUTE_TCL). The stage's own repair is skipped, since its hold
+# Sourced by the global route stage after routing (POST_GLOBAL_ROUTE_TCL). The stage's own repair is skipped, since its hold
 # pass stalled for over ten minutes on one macro address pin (run r07). Here
 # slew, capacitance and fanout are repaired with global-route parasitics,
 # then setup alone; hold was repaired after the tree and is repaired again on
@@ -12,17 +11,26 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-global_route -start_incremental
+# each repair, then legalization and the incremental route of what moved,
+# in the order of the flow's own repair
 repair_design_helper
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair_design.rpt
 
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_timing_helper -setup
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair_timing.rpt
 check_placement -verbose
+
+# antenna repair after the netlist changes; the stage's own runs before this
+# hook, and a repair after it stopped on an inconsistent parasitics state
+# (EST-0104)
+repair_antennas -iterations $::env(GRT_ANTENNA_ITERS)
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 estimate_parasitics -global_routing
 puts "grt_repair: after"

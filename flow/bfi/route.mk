@@ -10,8 +10,10 @@ export MAX_ROUTING_LAYER = Metal5
 # repair needs free sites for its diodes (run r07)
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-# antenna repair after global and after detailed routing
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# antenna repair after global routing (in bfi/grt_repair.tcl, after the
+# repair) and after detailed routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export GRT_ANTENNA_ITERS = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Timing is repaired after the tree with placement parasitics, after global
