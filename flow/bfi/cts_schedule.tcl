@@ -211,16 +211,7 @@ if {$more > 0} {
 # finer cells, each kept only if it brings the means closer
 proc undo_delay {} {
   set block [ord::get_db_block]
-  set inst [[lindex [[$block findNet axi_clk] getITerms] 0] getInst]
-  set in [[$inst findITerm A] getNet]
-  set out [[$inst findITerm X] getNet]
-  foreach it [$out getITerms] {
-    if {[$it getInst] eq $inst} continue
-    $it disconnect
-    $it connect $in
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $out
+  ::bfi_clocks::remove_buffer [[lindex [[$block findNet axi_clk] getITerms] 0] getInst]
 }
 foreach cell {sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_2} {
   if {abs($after) < 0.05} break

@@ -84,16 +84,8 @@ for {set mask 1} {$mask < (1 << [llength $chain])} {incr mask} {
 for {set i 0} {$i < [llength $chain]} {incr i} {
   if {!($best_mask & (1 << $i))} continue
   set inst [lindex $chain $i]
-  set in [[$inst findITerm A] getNet]
-  set out [[$inst findITerm X] getNet]
   puts "eco: [$inst getName] taken out of the axi_clk root"
-  foreach it [$out getITerms] {
-    if {[$it getInst] eq $inst} continue
-    $it disconnect
-    $it connect $in
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $out
+  ::bfi_clocks::remove_buffer $inst
 }
 puts [format "eco: axi_clk expected %+.3f ns from core_clk at slow" [expr {$gap - $best_removed}]]
 

@@ -78,3 +78,17 @@ proc ::bfi_clocks::report {corners} {
     }
   }
 }
+
+# Take a buffer or delay cell (pins A and X) out of its net: its loads move to
+# its input net, and the cell and its output net are deleted.
+proc ::bfi_clocks::remove_buffer {inst} {
+  set in [[$inst findITerm A] getNet]
+  set out [[$inst findITerm X] getNet]
+  foreach it [$out getITerms] {
+    if {[$it getInst] eq $inst} continue
+    $it disconnect
+    $it connect $in
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+}
