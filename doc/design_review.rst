@@ -86,24 +86,24 @@ Rows whose test or run does not exist yet are listed in ``signoff/pending``.
      - Only ``A_DOUT`` is registered at the pin edge; the issue and write-back
        registers drive the macros directly, and the write-back lands in cycle 9.
      - RTL assertion in ``bfi_scheduler``; slow-corner timing of every macro
-       input (``make -C flow slack``, run r07 after routing: +0.084 ns at
-       8.771 ns, -0.213 ns at 8.474 ns, open)
+       input (``make -C flow slack`` on the repaired database, run r08:
+       +0.536 ns at 8.771 ns, +0.239 ns at 8.474 ns)
    * - R9
      - With ``A_CLK`` level with its drivers, short routes missed the macros'
        input hold of about 1 ns at the slow corner.
      - medium
      - Each ``A_CLK`` is scheduled ahead of the registers that drive its inputs.
      - hold on every macro input after routing, both modes and corners
-       (``make -C flow slack``, run r07: +0.039 ns worst, fast corner); lead
-       0.40 to 0.66 ns at the slow corner (``flow/measure.tcl``)
+       (``make -C flow slack``, run r08: +0.061 ns worst, fast corner); lead
+       0.37 to 0.89 ns at the slow corner (``flow/measure.tcl``, run r08)
    * - R10
      - An asynchronous reset edge could land in the setup window of a crossing
        flop or a macro control flop.
      - medium
      - Every flop of a domain is reset by a synchronizer that synchronizes both
        assertion and release (row R15).
-     - ``scripts/check_resets.py`` on the synthesized netlist (the final netlist
-       once it exists); ``test=coef`` and ``test=core_reset``
+     - ``scripts/check_resets.py`` on the synthesized and the final netlist
+       (run r08: 5,972 flops, pass); ``test=coef`` and ``test=core_reset``
    * - R11
      - A coefficient write accepted at the starting swap could be dropped after
        OKAY or land inside the block.
@@ -117,8 +117,9 @@ Rows whose test or run does not exist yet are listed in ``signoff/pending``.
      - low
      - The base database is timed against the ``eco118`` constraints for both
        clocks before the ECO starts.
-     - ``make -C flow slack`` at 8.474 ns on the routed base (run r07:
-       ``core_clk`` setup -0.711 ns, ``axi_clk`` +3.363 ns)
+     - ``make -C flow slack`` at 8.474 ns on the repaired base database (run
+       r08: ``core_clk`` setup +0.016 ns, ``axi_clk`` +3.250 ns, macro inputs
+       +0.239 ns, macro reads +0.872 ns; hold unchanged, +0.055 ns fast)
    * - R13
      - Correlation with the conjugate replica wraps the last 32 outputs of each
        inverse FFT, not the first 32, so discarding 0 to 31 sends 32 wrong

@@ -93,7 +93,17 @@ committed unchanged after those runs.
      - router 0; deck not finished
      - 1.118
      - r07_first_full_pass.rst
+   * - r08
+     - 8b23093, RTL d528ba5
+     - GDS, whole sign-off
+     - +0.313 (extracted)
+     - 0
+     - +0.055 (fast)
+     - 0
+     - router 0; deck 0 (main rules)
+     - 0.987
+     - r08_booth_two_round_repair.rst
 
-``bfi_final.png`` is the routed layout of r07 (``make -C flow image-final``).
+``bfi_final.png`` is the routed layout of r08 (``make -C flow image-final``).
 ``bfi_place.png`` is the picture of r05, written by ``make -C flow image``
 (``flow/lib/picture_dump.tcl`` and ``flow/lib/picture.py``).
