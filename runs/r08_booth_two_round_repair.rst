@@ -137,7 +137,7 @@ The shift-mode reset bound is now the tester's 10 ns input budget (it was
 5 ns, and missed by 0.169 ns in r07); the flow still times the bypass at 5 ns.
 
 The extra DRC rules ran on the base GDS in a run of their own
-(``signoff run --only drc -D variant=base`` with them on): four of the six groups (back end and wells aside, which the main run has) ended with no marker; the front-end group and the latch-up group had not ended after more than three hours, and were still running at landing.
+(``signoff run --only drc -D variant=base`` with them on): five of the six groups ended with no marker (the front-end group after about three and a half hours, at 19:52); the latch-up group (LU.c, LU.c1) was still running at landing.
 
 Own checks on the repaired database
 -----------------------------------

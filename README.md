@@ -65,7 +65,7 @@ The design is flat, so no flat-timing script across levels is needed.
 Known weaknesses:
 - The flow's wire estimate (the kit's `setRC.tcl`) gives about a third of the extracted capacitance on long routed nets, so the routed base misses setup by 0.86 ns and slew and capacitance limits on a few nets until the two repair rounds on the routed database read sign-off's parasitics. A wire estimate correlated to sign-off's extraction would let the earlier repairs see it.
 - The kit's density rules were not run, and the block has no metal fill of its own.
-- The kit's extra DRC rules run on one core each, and two had not finished after more than two hours on the base GDS; the sign-off configuration leaves them out, as a release run of a design over 10,000 cells does (on the base GDS, four of the six extra-rule groups finished with no marker; the front-end group and the latch-up group were still running after more than three hours at landing).
+- The kit's extra DRC rules run on one core each, and two took over three hours on the base GDS; the sign-off configuration leaves them out, as a release run of a design over 10,000 cells does (on the base GDS, five of the six extra-rule groups finished with no marker, the front-end group after about three and a half hours; the latch-up group was still running at landing).
 - Four mutants survive (10, 20, 28 and 106). A butterfly clock gate held open changes power only; the bench may not look inside the design, and the mutated netlist names the gated clock by a number. The other three change registers that already hold the mutant's value: `ok_q` is 0 whenever the fetch unit is idle (a proof on the module alone holds), the scheduler's member count is 0 through the range pass, and `start_inverse_q` is already clear at the first filter row. Proofs of the last two did not finish in 25 minutes.
 - The bench no longer judges `scan_out`, which the specification holds low only until scan insertion; on the final netlist it carries each chain's last flop.
 - The 5-bit exponent is not checked in the RTL; the reference model checks that it stays below 25.
