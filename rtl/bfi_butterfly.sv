@@ -36,6 +36,20 @@ module bfi_butterfly #(
     return saturate(value[32:15]);
   endfunction
 
+  // A 16-bit factor is its signed upper byte times 256 plus its unsigned lower byte, so each
+  // product is taken as two 16 x 8 products and joined in the next stage.
+  function automatic logic signed [7:0] high_byte(input logic signed [15:0] value);
+    return value[15:8];
+  endfunction
+
+  function automatic logic signed [8:0] low_byte(input logic signed [15:0] value);
+    return {1'b0, value[7:0]};
+  endfunction
+
+  function automatic logic signed [32:0] joined(input logic signed [23:0] high, input logic signed [23:0] low);
+    return (33'(high) <<< 8) + 33'(low);
+  endfunction
+
   function automatic logic [1:0] level(input logic [15:0] value);
     logic [15:0] magnitude;
     magnitude = value[15] ? ~value : value;
@@ -228,10 +242,15 @@ module bfi_butterfly #(
     else $error("multiplier operand outside [-2**14, 2**14]");
 
   // multiplier, first stage
-  logic signed [31:0] product_rr;
-  logic signed [31:0] product_ii;
-  logic signed [31:0] product_ri;
-  logic signed [31:0] product_ir;
+  // each product in two parts, on the twiddle's upper (signed) and lower (unsigned) byte
+  logic signed [23:0] product_rr_high;
+  logic signed [23:0] product_rr_low;
+  logic signed [23:0] product_ii_high;
+  logic signed [23:0] product_ii_low;
+  logic signed [23:0] product_ri_high;
+  logic signed [23:0] product_ri_low;
+  logic signed [23:0] product_ir_high;
+  logic signed [23:0] product_ir_low;
   logic signed [15:0] product_direct_real;
   logic signed [15:0] product_direct_imag;
   logic               product_dit;
@@ -239,19 +258,27 @@ module bfi_butterfly #(
 
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_rr <= '0;
-      product_ii <= '0;
-      product_ri <= '0;
-      product_ir <= '0;
+      product_rr_high <= '0;
+      product_rr_low <= '0;
+      product_ii_high <= '0;
+      product_ii_low <= '0;
+      product_ri_high <= '0;
+      product_ri_low <= '0;
+      product_ir_high <= '0;
+      product_ir_low <= '0;
       product_direct_real <= '0;
       product_direct_imag <= '0;
       product_dit <= 1'b0;
       product_within <= 1'b0;
     end else begin
-      product_rr <= front_operand_real * front_twiddle_real;
-      product_ii <= front_operand_imag * front_twiddle_imag;
-      product_ri <= front_operand_real * front_twiddle_imag;
-      product_ir <= front_operand_imag * front_twiddle_real;
+      product_rr_high <= front_operand_real * high_byte(front_twiddle_real);
+      product_rr_low <= front_operand_real * low_byte(front_twiddle_real);
+      product_ii_high <= front_operand_imag * high_byte(front_twiddle_imag);
+      product_ii_low <= front_operand_imag * low_byte(front_twiddle_imag);
+      product_ri_high <= front_operand_real * high_byte(front_twiddle_imag);
+      product_ri_low <= front_operand_real * low_byte(front_twiddle_imag);
+      product_ir_high <= front_operand_imag * high_byte(front_twiddle_real);
+      product_ir_low <= front_operand_imag * low_byte(front_twiddle_real);
       product_direct_real <= front_direct_real;
       product_direct_imag <= front_direct_imag;
       product_dit <= front_dit;
@@ -276,8 +303,8 @@ module bfi_butterfly #(
       sum_dit <= 1'b0;
       sum_within <= 1'b0;
     end else begin
-      sum_real <= product_rr - product_ii + 33'sd16384;
-      sum_imag <= product_ri + product_ir + 33'sd16384;
+      sum_real <= joined(product_rr_high, product_rr_low) - joined(product_ii_high, product_ii_low) + 33'sd16384;
+      sum_imag <= joined(product_ri_high, product_ri_low) + joined(product_ir_high, product_ir_low) + 33'sd16384;
       sum_direct_real <= product_direct_real;
       sum_direct_imag <= product_direct_imag;
       sum_dit <= product_dit;

@@ -28,6 +28,20 @@ module bfi_mf_multiplier (
     return saturate(rounded[32:15]);
   endfunction
 
+  // A 16-bit factor is its signed upper byte times 256 plus its unsigned lower byte, so each
+  // product is taken as two 16 x 8 products and joined in the next stage.
+  function automatic logic signed [7:0] high_byte(input logic signed [15:0] value);
+    return value[15:8];
+  endfunction
+
+  function automatic logic signed [8:0] low_byte(input logic signed [15:0] value);
+    return {1'b0, value[7:0]};
+  endfunction
+
+  function automatic logic signed [32:0] joined(input logic signed [23:0] high, input logic signed [23:0] low);
+    return (33'(high) <<< 8) + 33'(low);
+  endfunction
+
   function automatic logic [1:0] level(input logic [15:0] value);
     logic [15:0] magnitude;
     magnitude = value[15] ? ~value : value;
@@ -120,22 +134,35 @@ module bfi_mf_multiplier (
     end
 
     // conjugate multiply, products
-    logic signed [31:0] product_rr;
-    logic signed [31:0] product_ii;
-    logic signed [31:0] product_ir;
-    logic signed [31:0] product_ri;
+    // each product in two parts, on the replica's upper (signed) and lower (unsigned) byte
+    logic signed [23:0] product_rr_high;
+    logic signed [23:0] product_rr_low;
+    logic signed [23:0] product_ii_high;
+    logic signed [23:0] product_ii_low;
+    logic signed [23:0] product_ir_high;
+    logic signed [23:0] product_ir_low;
+    logic signed [23:0] product_ri_high;
+    logic signed [23:0] product_ri_low;
 
     always_ff @(posedge pipeline_clk or negedge rst_n) begin
       if (!rst_n) begin
-        product_rr <= '0;
-        product_ii <= '0;
-        product_ir <= '0;
-        product_ri <= '0;
+        product_rr_high <= '0;
+        product_rr_low <= '0;
+        product_ii_high <= '0;
+        product_ii_low <= '0;
+        product_ir_high <= '0;
+        product_ir_low <= '0;
+        product_ri_high <= '0;
+        product_ri_low <= '0;
       end else begin
-        product_rr <= shifted_real * replica_real;
-        product_ii <= shifted_imag * replica_imag;
-        product_ir <= shifted_imag * replica_real;
-        product_ri <= shifted_real * replica_imag;
+        product_rr_high <= shifted_real * high_byte(replica_real);
+        product_rr_low <= shifted_real * low_byte(replica_real);
+        product_ii_high <= shifted_imag * high_byte(replica_imag);
+        product_ii_low <= shifted_imag * low_byte(replica_imag);
+        product_ir_high <= shifted_imag * high_byte(replica_real);
+        product_ir_low <= shifted_imag * low_byte(replica_real);
+        product_ri_high <= shifted_real * high_byte(replica_imag);
+        product_ri_low <= shifted_real * low_byte(replica_imag);
       end
     end
 
@@ -148,8 +175,8 @@ module bfi_mf_multiplier (
         sum_real <= '0;
         sum_imag <= '0;
       end else begin
-        sum_real <= 33'(product_rr) + 33'(product_ii);
-        sum_imag <= 33'(product_ir) - 33'(product_ri);
+        sum_real <= joined(product_rr_high, product_rr_low) + joined(product_ii_high, product_ii_low);
+        sum_imag <= joined(product_ir_high, product_ir_low) - joined(product_ri_high, product_ri_low);
       end
     end
 
@@ -179,16 +206,23 @@ module bfi_mf_multiplier (
     end
 
     // shading multiply
-    logic signed [31:0] weighted_real;
-    logic signed [31:0] weighted_imag;
+    // each product in two parts, on the weight's upper (signed) and lower (unsigned) byte
+    logic signed [23:0] weighted_real_high;
+    logic signed [23:0] weighted_real_low;
+    logic signed [23:0] weighted_imag_high;
+    logic signed [23:0] weighted_imag_low;
 
     always_ff @(posedge pipeline_clk or negedge rst_n) begin
       if (!rst_n) begin
-        weighted_real <= '0;
-        weighted_imag <= '0;
+        weighted_real_high <= '0;
+        weighted_real_low <= '0;
+        weighted_imag_high <= '0;
+        weighted_imag_low <= '0;
       end else begin
-        weighted_real <= filtered_real * weight;
-        weighted_imag <= filtered_imag * weight;
+        weighted_real_high <= filtered_real * high_byte(weight);
+        weighted_real_low <= filtered_real * low_byte(weight);
+        weighted_imag_high <= filtered_imag * high_byte(weight);
+        weighted_imag_low <= filtered_imag * low_byte(weight);
       end
     end
 
@@ -199,7 +233,8 @@ module bfi_mf_multiplier (
       if (!rst_n)
         result <= '0;
       else
-        result <= {round15(33'(weighted_imag)), round15(33'(weighted_real))};
+        result <= {round15(joined(weighted_imag_high, weighted_imag_low)),
+                   round15(joined(weighted_real_high, weighted_real_low))};
     end
 
   end

@@ -11,8 +11,10 @@ export FUNC_SDC = ../constraints/bfi_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 8771
 export ABC_AREA = 1
 
-# Multipliers as radix-4 Booth with a compressor tree. The array form that
-# synth maps by default left the matched-filter products 0.41 ns short after
-# routing (run r07); on the synthesized netlist at the slow corner Booth took
-# 1.4 ns off the product paths and 12% off the cell area.
-export SYNTH_ARGS = -booth
+# Multipliers are mapped as Yosys's default array of adders. Radix-4 Booth
+# (synth -booth) took 1.4 ns off the 16 x 16 products (run r08), but no proof
+# then matched the netlist's butterfly and matched-filter registers to the RTL;
+# the RTL now takes each product as two 16 x 8 products on the factor's upper
+# and lower byte, which is 1.4 ns faster again than Booth on the synthesized
+# netlist at the slow corner and is proved register for register (run r09).
+export SYNTH_ARGS =
