@@ -532,8 +532,9 @@ transforming set and the twiddle read.
    * - 4
      - first butterfly: shift, and for DIF the sum and difference
    * - 5, 6
-     - first butterfly: multiplier stages; the second butterfly follows one
-       cycle behind
+     - first butterfly: multiplier stages (cycle 5 the partial products,
+       cycle 6 their sum with the rounding constant); the second butterfly
+       follows one cycle behind
    * - 7
      - first butterfly: rounding, and for DIT the sum and difference
    * - 8
@@ -541,6 +542,15 @@ transforming set and the twiddle read.
    * - 9
      - write-back register, driving the bank inputs with the scheduler's
        delayed write descriptor
+
+Each 16 x 16 product, in the butterflies and in the matched filter's
+conjugate and shading multiplies, is registered as two 16 x 8 products: the
+other factor times the signed upper byte of the coefficient, replica or
+weight, and times its unsigned lower byte (``f = 256 * f[15:8] + f[7:0]``).
+The next stage joins them, ``256 * high + low``, in the same addition as the
+product sum or the rounding, so results and latency are those of one 16 x 16
+product, and a 16 x 8 array fits a cycle at the slow corner where a 16 x 16
+array did not (run r09).
 
 The write-back register drives the macros across the transport and the
 fill/transform select in one cycle.

@@ -54,8 +54,11 @@ proc ::split_long_nets {buffer_cell} {
     set by [expr {($dy + $sy / $n) / 2.0 / $dbu}]
     puts [format "split_long_nets: %s, %d of %d loads behind a buffer at (%.1f, %.1f) um, %.0f um from the driver" \
       $name $n [llength $loads] $bx $by [expr {$far / double($dbu)}]]
+    # Buffer and net take different stems: insert_buffer numbers each name on
+    # its own, and a buffer named like a net stops Verilog readers and leaves
+    # the net without parasitics in the SPEF (run r09, second round).
     insert_buffer -net $net -load_pins $moved -buffer_cell $buffer_cell -location [list $bx $by] \
-      -buffer_name split_long_net -net_name split_long_net
+      -buffer_name split_long_buf -net_name split_long_net
     incr count
   }
   return $count
