@@ -86,16 +86,17 @@ Rows whose test or run does not exist yet are listed in ``signoff/pending``.
      - Only ``A_DOUT`` is registered at the pin edge; the issue and write-back
        registers drive the macros directly, and the write-back lands in cycle 9.
      - RTL assertion in ``bfi_scheduler``; slow-corner timing of every macro
-       input (``make -C flow slack`` on the repaired database, run r08:
-       +0.536 ns at 8.771 ns, +0.239 ns at 8.474 ns)
+       input (``make -C flow slack`` on the repaired database, run r09:
+       +0.804 ns at 8.771 ns, +0.507 ns at 8.474 ns)
    * - R9
      - With ``A_CLK`` level with its drivers, short routes missed the macros'
        input hold of about 1 ns at the slow corner.
      - medium
      - Each ``A_CLK`` is scheduled ahead of the registers that drive its inputs.
      - hold on every macro input after routing, both modes and corners
-       (``make -C flow slack``, run r08: +0.061 ns worst, fast corner); lead
-       0.37 to 0.89 ns at the slow corner (``flow/measure.tcl``, run r08)
+       (``make -C flow slack``, run r09: +0.050 ns worst, fast corner); lead
+       0.215 to 0.815 ns at the slow corner (``flow/measure.tcl``, run r09),
+       where ``u_spectra_a0`` misses the planned 0.3 ns
    * - R10
      - An asynchronous reset edge could land in the setup window of a crossing
        flop or a macro control flop.
@@ -103,7 +104,7 @@ Rows whose test or run does not exist yet are listed in ``signoff/pending``.
      - Every flop of a domain is reset by a synchronizer that synchronizes both
        assertion and release (row R15).
      - ``scripts/check_resets.py`` on the synthesized and the final netlist
-       (run r08: 5,972 flops, pass); ``test=coef`` and ``test=core_reset``
+       (run r09: 6,307 flops, pass); ``test=coef`` and ``test=core_reset``
    * - R11
      - A coefficient write accepted at the starting swap could be dropped after
        OKAY or land inside the block.
@@ -118,8 +119,8 @@ Rows whose test or run does not exist yet are listed in ``signoff/pending``.
      - The base database is timed against the ``eco118`` constraints for both
        clocks before the ECO starts.
      - ``make -C flow slack`` at 8.474 ns on the repaired base database (run
-       r08: ``core_clk`` setup +0.016 ns, ``axi_clk`` +3.250 ns, macro inputs
-       +0.239 ns, macro reads +0.872 ns; hold unchanged, +0.055 ns fast)
+       r09: ``core_clk`` setup +0.006 ns, ``axi_clk`` +3.446 ns, macro inputs
+       +0.507 ns, macro reads +0.740 ns; hold unchanged, +0.044 ns fast)
    * - R13
      - Correlation with the conjugate replica wraps the last 32 outputs of each
        inverse FFT, not the first 32, so discarding 0 to 31 sends 32 wrong

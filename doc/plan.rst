@@ -621,9 +621,9 @@ placement of the frozen RTL (run r06), at 52% utilization and about 3:1.
 
 The core height is 337 rows, and the width is the whole number of sites that
 gives at least the core area at that height.
-The outline stays frozen after synthesis began to map multipliers as Booth
-multipliers (run r08): the final database holds 0.987 mm2 of standard cells,
-which is 51.2% of the core with the macros, within the 3 points that
+The outline stays frozen after the products were split into two 16 x 8
+parts (run r09): the final database holds 1.117 mm2 of standard cells, which
+is 53.9% of the core with the macros, within the 3 points that
 ``flow/check_plan.tcl`` allows around 52%.
 Along the length, four macros of 784.48 um, the 120 um stream gap and two
 channels of 10.08 um leave about 268 um at each end of a row.

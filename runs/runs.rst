@@ -103,7 +103,17 @@ committed unchanged after those runs.
      - router 0; deck 0 (main rules)
      - 0.987
      - r08_booth_two_round_repair.rst
+   * - r09
+     - this record's commit, RTL 1184eee
+     - GDS, whole sign-off
+     - +0.303 (extracted)
+     - 0
+     - +0.044 (fast)
+     - 0
+     - router 0; deck 0 (main rules)
+     - 1.117
+     - r09_split_products.rst
 
-``bfi_final.png`` is the routed layout of r08 (``make -C flow image-final``).
+``bfi_final.png`` is the routed layout of r09 (``make -C flow image-final``).
 ``bfi_place.png`` is the picture of r05, written by ``make -C flow image``
 (``flow/lib/picture_dump.tcl`` and ``flow/lib/picture.py``).
