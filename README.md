@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst) with the interface in [doc/int
 
 ## Status
 
-The base revision is **signed off at 114 MHz**: the whole `signoff` run of run r09 ended SIGNOFF PASS, and `signoff/pending` is empty.
+The base revision is **signed off at 114 MHz**: the whole `signoff` run of run r09 ended SIGNOFF PASS, and `signoff/pending` holds no row of a sign-off check (its one row, `flow:measure:lead`, is the project's own clock measurement).
 The base revision was rebuilt to GDS from synthesis on (run r09; every stage ran again, since synthesis changed), and the whole `signoff run --record` on the final (repaired) database passed every check that has something to judge: among them slack in every mode and corner, electrical limits, DRC with the kit's main rules, LVS, IR drop, equivalence with the synthesized netlist, the register-by-register comparison with the RTL and gate-level simulation.
 One own measurement misses its planned limit: the clock lead of the macro `u_spectra_a0` (0.215 ns against 0.3 ns; its input hold is met), listed under the weaknesses.
 
@@ -58,7 +58,7 @@ Closed:
 Open:
 - the `eco118` revision itself (118 MHz by timing ECO on the routed base database);
 - the kit's extra DRC rules and its density rules were not run on the final GDS (see the weaknesses);
-- the clock lead of `u_spectra_a0` (below).
+- the clock lead of `u_spectra_a0` (below; row `flow:measure:lead` in `signoff/pending`).
 
 The design is flat, so no flat-timing script across levels is needed.
 
