@@ -2,7 +2,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned 31,000 instances; the ceiling is twice that
+# planned 31,000 instances before trial synthesis; the ceiling is twice that
 cells = 62000
 
 # axi_clk is core_clk / 2, delivered phase-aligned from the top
@@ -68,3 +68,9 @@ output_ns = [0.0, 7.0]
 [[goal]]
 figure = "bench_block_cycles"
 max = 24000
+
+# outline fixed at RTL freeze by 52% utilization, about 3:1: 3833.76 x 1296.54 um
+# (4,970,623 um2); it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 4971000

@@ -1,0 +1,33 @@
+include = "signoff/bfi.common.toml"
+name = "bfi-eco118"
+
+# the last timing ECO round on the final base database
+[vars]
+variant = "eco118"
+
+# the same SDCs as the base, at the eco118 period
+[[mode]]
+name = "func"
+sdc = ["constraints/bfi_func.sdc"]
+vars = { CORE_PERIOD = "8.474" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bfi_shift.sdc"]
+
+[[goal]]
+figure = "period_ns"
+max = 8.474
+
+# Macros, pins, outline, grid and clock tree are frozen, and the ECO adds,
+# resizes or moves at most 3% of the base's instances. The macros' places and
+# the grid's shapes are compared by flow/check_frozen.tcl.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/bfi/repaired/6_final.odb"
+keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
+reason = "eco118 is made by timing ECO rounds on the routed base database, with no RTL change"
+
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_resized + cells_moved"
+max = 2224
