@@ -18,7 +18,7 @@ KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIBS = $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C, \
   $(WORK)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(corner).lib)
 
-.PHONY: synth floorplan place dplace cts grt route final gds eco1 repaired image image-final measure measure-bad slack check check-place check-plan check-bad clean
+.PHONY: synth floorplan place dplace cts grt route final gds eco1 repaired eco118_1 eco118 image image-final measure measure-bad slack check check-place check-plan check-bad rc-correlate clean
 .NOTPARALLEL:
 
 synth: $(RESULTS)/1_synth.odb
@@ -31,32 +31,52 @@ route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
+# Stages rerun when the content of a source changes, not its date: each
+# source is stood for by a stamp of its checksum that is rewritten only when
+# the checksum changes, so a fresh checkout reuses a build folder.
+STAMPS = $(WORK)/stamps
+stamp = $(patsubst %,$(STAMPS)/%.sha256,$(subst ../,up/,$(1)))
+
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(patsubst up/%,../%,$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
 # each stage starts from the saved database of the one before
-$(RESULTS)/1_synth.odb: $(RTL_FILES) $(SRAM_LIBS) bfi/config.mk bfi/synth.mk bfi/flow.sdc ../constraints/bfi_func.sdc
+$(RESULTS)/1_synth.odb: $(SRAM_LIBS) $(call stamp,$(RTL_FILES) bfi/config.mk bfi/synth.mk \
+  bfi/flow.sdc ../constraints/bfi_func.sdc)
 	$(if $(strip $(RTL_FILES)),,$(error no RTL files: design.json lists none, set RTL_FILES))
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb bfi/floorplan.mk bfi/scan.tcl bfi/pins.tcl \
-  bfi/floorplan.tcl bfi/pdn.tcl lib/macros.tcl lib/tracks.tcl lib/fastroute.tcl lib/cut_rows.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(call stamp,bfi/floorplan.mk bfi/scan.tcl \
+  bfi/pins.tcl bfi/floorplan.tcl bfi/pdn.tcl lib/macros.tcl lib/tracks.tcl lib/fastroute.tcl \
+  lib/cut_rows.tcl)
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb bfi/place.mk bfi/stitch.tcl \
-  lib/scan.tcl lib/global_connect.tcl
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+$(RESULTS)/3_2_place_iop.odb: $(RESULTS)/2_floorplan.odb $(call stamp,bfi/place.mk bfi/stitch.tcl \
+  lib/scan.tcl lib/global_connect.tcl)
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb bfi/place.mk
+# timing-driven placement is the first stage that reads the wire estimate
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb $(call stamp,bfi/place.mk bfi/setRC.tcl)
+	$(ORFS) do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(call stamp,bfi/place.mk)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.odb bfi/cts.mk bfi/pre_cts.tcl
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.odb $(call stamp,bfi/cts.mk bfi/pre_cts.tcl)
 	$(ORFS) do-4_1_cts
 
 # the macro clocks, axi_clk balance, the SDC after the tree and timing repair
-$(RESULTS)/4_cts.odb: $(RESULTS)/4_1_cts.odb bfi/cts.mk bfi/cts_schedule.tcl lib/clocks.tcl bfi/flow.sdc \
-  ../constraints/bfi_func.sdc
+$(RESULTS)/4_cts.odb: $(RESULTS)/4_1_cts.odb $(call stamp,bfi/cts.mk bfi/cts_schedule.tcl \
+  lib/clocks.tcl bfi/flow.sdc ../constraints/bfi_func.sdc)
 	$(ORFS) run RUN_SCRIPT=bfi/cts_schedule.tcl RUN_LOG_NAME_STEM=4_2_cts_schedule
 	cp $(RESULTS)/4_2_cts_schedule.odb $@
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb bfi/route.mk bfi/grt_repair.tcl lib/fastroute.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call stamp,bfi/route.mk bfi/grt_repair.tcl \
+  lib/fastroute.tcl)
 	$(ORFS) do-5_1_grt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
@@ -65,7 +85,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb bfi/finish.mk
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(call stamp,bfi/finish.mk)
 	$(ORFS) do-gds
 
 # Timing repair on the routed database with sign-off's parasitics, in two
@@ -82,25 +102,64 @@ eco_round = test -s $(2)/slow_1p08V_125C.spef && test -s $(2)/fast_1p32V_m40C.sp
   $(ORFS) FLOW_VARIANT=$(1) ECO_SOURCE=$(3) ECO_PARASITICS=$(abspath $(2)) \
   run RUN_SCRIPT=bfi/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
-$(ECO1)/6_1_fill.odb: $(RESULTS)/6_final.odb bfi/eco.tcl lib/clocks.tcl lib/split_long_nets.tcl
+$(ECO1)/6_1_fill.odb: $(RESULTS)/6_final.odb $(call stamp,bfi/eco.tcl lib/clocks.tcl \
+  lib/split_long_nets.tcl)
 	$(call eco_round,eco1,$(ECO1_PARASITICS),base)
 
-$(REPAIRED)/6_1_fill.odb: $(ECO1)/6_final.odb bfi/eco.tcl lib/clocks.tcl lib/split_long_nets.tcl
+$(REPAIRED)/6_1_fill.odb: $(ECO1)/6_final.odb $(call stamp,bfi/eco.tcl lib/clocks.tcl \
+  lib/split_long_nets.tcl)
 	$(call eco_round,repaired,$(ECO_PARASITICS),eco1)
 
 $(ECO1)/6_final.odb: $(ECO1)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco1 do-6_report
 	cp $(ECO1)/6_1_fill.sdc $(ECO1)/6_final.sdc
 
-$(ECO1)/6_final.gds: $(ECO1)/6_final.odb bfi/finish.mk
+$(ECO1)/6_final.gds: $(ECO1)/6_final.odb $(call stamp,bfi/finish.mk)
 	$(ORFS) FLOW_VARIANT=eco1 do-gds
 
 $(REPAIRED)/6_final.odb: $(REPAIRED)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=repaired do-6_report
 	cp $(REPAIRED)/6_1_fill.sdc $(REPAIRED)/6_final.sdc
 
-$(REPAIRED)/6_final.gds: $(REPAIRED)/6_final.odb bfi/finish.mk
+$(REPAIRED)/6_final.gds: $(REPAIRED)/6_final.odb $(call stamp,bfi/finish.mk)
 	$(ORFS) FLOW_VARIANT=repaired do-gds
+
+# Revision eco118: timing ECO rounds at 8.474 ns on the final base database,
+# each with sign-off's parasitics of the database that it reads: the first
+# round reads the final base with the base's own extraction (signoff run
+# --only parasitics, the same as in its whole run).
+ECO118_1 = $(WORK)/results/ihp-sg13g2/bfi/eco118_1
+ECO118 = $(WORK)/results/ihp-sg13g2/bfi/eco118
+ECO118_1_PARASITICS ?= ../build/signoff-repaired/parasitics
+ECO118_PARASITICS ?= ../build/signoff-eco118_1/parasitics
+eco118_1: $(ECO118_1)/6_final.gds
+eco118: $(ECO118)/6_final.gds
+
+eco118_round = test -s $(2)/slow_1p08V_125C.spef && test -s $(2)/fast_1p32V_m40C.spef && \
+  $(ORFS) FLOW_VARIANT=$(1) ECO_SOURCE=$(3) ECO_PARASITICS=$(abspath $(2)) CORE_PERIOD=8.474 \
+  run RUN_SCRIPT=bfi/eco118.tcl RUN_LOG_NAME_STEM=6_0_eco118
+
+$(ECO118_1)/6_1_fill.odb: $(REPAIRED)/6_final.odb $(call stamp,bfi/eco118.tcl lib/split_long_nets.tcl \
+  bfi/flow.sdc ../constraints/bfi_func.sdc)
+	$(call eco118_round,eco118_1,$(ECO118_1_PARASITICS),repaired)
+
+$(ECO118)/6_1_fill.odb: $(ECO118_1)/6_final.odb $(call stamp,bfi/eco118.tcl lib/split_long_nets.tcl \
+  bfi/flow.sdc ../constraints/bfi_func.sdc)
+	$(call eco118_round,eco118,$(ECO118_PARASITICS),eco118_1)
+
+$(ECO118_1)/6_final.odb: $(ECO118_1)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco118_1 CORE_PERIOD=8.474 do-6_report
+	cp $(ECO118_1)/6_1_fill.sdc $(ECO118_1)/6_final.sdc
+
+$(ECO118_1)/6_final.gds: $(ECO118_1)/6_final.odb $(call stamp,bfi/finish.mk)
+	$(ORFS) FLOW_VARIANT=eco118_1 do-gds
+
+$(ECO118)/6_final.odb: $(ECO118)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco118 CORE_PERIOD=8.474 do-6_report
+	cp $(ECO118)/6_1_fill.sdc $(ECO118)/6_final.sdc
+
+$(ECO118)/6_final.gds: $(ECO118)/6_final.odb $(call stamp,bfi/finish.mk)
+	$(ORFS) FLOW_VARIANT=eco118 do-gds
 
 # a small palette picture of the placed block, for the run records
 image: $(RESULTS)/3_3_place_gp.odb lib/picture_dump.tcl lib/picture.py
@@ -165,11 +224,12 @@ check-bad: $(WORK)/settings.tcl
 # parasitics when a whole sign-off run has written them
 MEASURE_DESIGN ?= $(REPAIRED)/6_final.odb
 MEASURE_SPEF ?= ../build/signoff-full/parasitics
+MEASURE_LOG ?= $(WORK)/measure.log
 MEASURE = MEASURE_SDC=../constraints/bfi_func.sdc SRAM_VIEWS=$(WORK)/lib FLOW_HOME=$(FLOW_HOME) $(OPENROAD) measure.tcl
 measure: $(MEASURE_DESIGN) lib/clocks.tcl
 	MEASURE_DESIGN=$< $(if $(wildcard $(MEASURE_SPEF)/slow_1p08V_125C.spef), \
 	  MEASURE_SPEF_SLOW=$(MEASURE_SPEF)/slow_1p08V_125C.spef MEASURE_SPEF_FAST=$(MEASURE_SPEF)/fast_1p32V_m40C.spef) \
-	  $(MEASURE) > $(WORK)/measure.log; status=$$?; cat $(WORK)/measure.log; exit $$status
+	  $(MEASURE) > $(MEASURE_LOG); status=$$?; cat $(MEASURE_LOG); exit $$status
 
 # the tree stage's database, before the macro clocks and the axi_clk balance
 measure-bad: $(RESULTS)/4_1_cts.odb lib/clocks.tcl
@@ -180,20 +240,34 @@ measure-bad: $(RESULTS)/4_1_cts.odb lib/clocks.tcl
 # slack per clock and at the macro pins, one session a corner, in func at the
 # base and the eco118 periods and in shift
 SLACK_PARASITICS ?= ../build/signoff-full/parasitics
+SLACK_DESIGN ?= $(REPAIRED)/6_final.odb
+SLACK_LOG ?= $(WORK)/slack.log
 slack_run = CORE_PERIOD=$(2) SLACK_CORNER=$$corner SLACK_DESIGN=$< SLACK_SDC=../constraints/bfi_$(1).sdc \
 	SLACK_SPEF=$(SLACK_PARASITICS)/$$view.spef SRAM_VIEWS=$(WORK)/lib FLOW_HOME=$(FLOW_HOME) \
 	$(OPENROAD) slack.tcl | sed -n "s/^slack /$(1) $(2) /p"
-slack: $(REPAIRED)/6_final.odb slack.tcl
+slack: $(SLACK_DESIGN) slack.tcl
 	{ for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
 	  corner=$${pair%%:*}; view=$${pair#*:}; \
 	  test -s $(SLACK_PARASITICS)/$$view.spef || { echo "no parasitics $(SLACK_PARASITICS)/$$view.spef"; exit 1; }; \
 	  $(call slack_run,func,8.771); \
 	  $(call slack_run,func,8.474); \
 	  $(call slack_run,shift,40); \
-	done; } | tee $(WORK)/slack.log
-	test `grep -c '^[a-z]* [0-9.]* [a-z]* ' $(WORK)/slack.log` -eq 42
+	done; } | tee $(SLACK_LOG)
+	test `grep -c '^[a-z]* [0-9.]* [a-z]* ' $(SLACK_LOG)` -eq 42
+
+# The wire estimate (bfi/setRC.tcl) is fitted layer by layer to sign-off's
+# extraction of a routed base: this writes the fit and its table from the
+# base database and the parasitics of 'signoff run --only parasitics'.
+RC_PARASITICS ?= ../build/signoff-base/parasitics
+$(RESULTS)/6_final.def: $(RESULTS)/6_final.odb ;
+
+rc-correlate: $(RESULTS)/6_final.def lib/rc_correlate.py
+	python3 lib/rc_correlate.py $< $(RC_PARASITICS)/slow_1p08V_125C.spef \
+	  --kit $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl --tcl $(WORK)/setRC.tcl > $(WORK)/rc_correlate.txt
+	cat $(WORK)/rc_correlate.txt
 
 clean:
 	rm -rf $(WORK)
 
 include views.mk
+include frozen.mk

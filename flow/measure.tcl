@@ -16,7 +16,7 @@ if {[info exists ::env(MEASURE_SPEF_SLOW)] && $::env(MEASURE_SPEF_SLOW) ne ""} {
   read_spef -corner fast $::env(MEASURE_SPEF_FAST)
   set parasitics "SPEF"
 } else {
-  source $kit/setRC.tcl
+  source [file join [file dirname [info script]] bfi setRC.tcl]
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }

@@ -17,10 +17,12 @@ proc register_mean {clock corner} {
 
 # macro clocks
 # Each A_CLK was taken off core_clk before the tree was built. A buffer at the
-# pin now drives it from a nearby tree net, chosen so that the macro is clocked
-# MACRO_CLOCK_LEAD ns (slow corner) ahead of the register mean. The macros'
-# input hold, up to about 1 ns at the slow corner, is then met without hold
-# buffers, and the read path gains the same time (design review R9).
+# pin now drives it from a tree net, through up to three delay cells, chosen
+# so that the macro is clocked MACRO_CLOCK_LEAD ns (slow corner) ahead of the
+# register mean. The macros' input hold, up to about 1 ns at the slow corner,
+# is then met without hold buffers, and the read path gains the same time
+# (design review R9). The delay cells let a macro take an earlier tap when
+# every tap near it is too late (run r09: u_spectra_a0 kept 0.35 ns).
 set lead $::env(MACRO_CLOCK_LEAD)
 set target [expr {[register_mean core_clk $corner] - $lead}]
 puts [format "cts_schedule: macro A_CLK target %.3f ns at %s" $target $corner]
@@ -57,13 +59,21 @@ proc buffer_site {inst} {
   return [list $x [expr {[$box yMin] - $step}]]
 }
 
-proc connect_macro {inst net} {
-  set block [ord::get_db_block]
+proc tag {inst} {
   regsub -all {[^A-Za-z0-9]} [$inst getName] _ tag
+  return $tag
+}
+
+# tap net, then the macro's delay cells, then its buffer
+set delay_cell sg13g2_dlygate4sd1_1
+proc connect_macro {inst net count} {
+  global delay_cell
+  set block [ord::get_db_block]
+  set tag [tag $inst]
   set buffer [$block findInst "macro_clkbuf_$tag"]
+  lassign [buffer_site $inst] x y
   if {$buffer eq "NULL"} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "macro_clkbuf_$tag"]
-    lassign [buffer_site $inst] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set out [odb::dbNet_create $block "macro_clk_$tag"]
@@ -73,25 +83,43 @@ proc connect_macro {inst net} {
   }
   set input [$buffer findITerm A]
   if {[$input getNet] ne "NULL"} { $input disconnect }
+  for {set i 1} {[set cell [$block findInst "macro_clkdelay_${tag}_$i"]] ne "NULL"} {incr i} {
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy [$block findNet "macro_clkdelay_net_${tag}_$i"]
+  }
+  for {set i 1} {$i <= $count} {incr i} {
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] "macro_clkdelay_${tag}_$i"]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block "macro_clkdelay_net_${tag}_$i"]
+    $net setSigType CLOCK
+    [$cell findITerm X] connect $net
+  }
   $input connect $net
 }
 
-# the offset of a tap's arrival from the target: the driver's arrival plus
-# the measured delay beyond it, or 0.3 ns before the first measurement
 set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   if {[[$inst findITerm A_CLK] getNet] ne "NULL"} { error "cts_schedule: [$inst getName]/A_CLK is already connected" }
   lappend macros $inst
-  set beyond([$inst getName]) 0.3
-  set reach([$inst getName]) [expr {400 * $dbu}]
 }
 if {[llength $macros] != 10} { error "cts_schedule: [llength $macros] unconnected macro clocks, expected 10" }
 
-# a macro still off its target looks 300 um further in the next round
-for {set round 0} {$round < 6} {incr round} {
+# Each round picks, for every macro, the free tap and delay count whose
+# estimate comes closest to the target: the tap's arrival, the buffer and
+# wires measured beyond it (0.3 ns before the first measurement) and the
+# delay cells. A macro still off target looks 300 um further next round.
+set delay 0.25
+foreach inst $macros {
+  set name [$inst getName]
+  set beyond($name) 0.3
+  set reach($name) [expr {400 * $dbu}]
+}
+set best_worst ""
+for {set round 0} {$round < 8} {incr round} {
   set used {}
-  set changed 0
   foreach inst $macros {
     set name [$inst getName]
     lassign [buffer_site $inst] bx by
@@ -101,84 +129,76 @@ for {set round 0} {$round < 6} {incr round} {
         lassign $tap net t x y
         if {abs($x - $bx) + abs($y - $by) > $reach($name)} continue
         if {[dict exists $used [$net getName]]} continue
-        set err [expr {abs($t + $beyond($name) - $target)}]
-        if {$best eq "" || $err < [lindex $best 0]} { set best [list $err $net $t] }
+        for {set count 0} {$count <= 3} {incr count} {
+          set err [expr {abs($t + $beyond($name) + $count * $delay - $target)}]
+          if {$best eq "" || $err < [lindex $best 0] - 0.01} { set best [list $err $net $t $count] }
+        }
       }
-      # none free within reach: look 300 um further, up to the die's width
       if {$best eq ""} {
         if {$reach($name) > [[$block getDieArea] dx]} { error "cts_schedule: no free tree net for $name" }
         set reach($name) [expr {$reach($name) + 300 * $dbu}]
       }
     }
-    lassign $best err net t
+    lassign $best err net t count
     dict set used [$net getName] 1
-    set tap_arrival($name) $t
-    set buffer [$block findInst "macro_clkbuf_[regsub -all {[^A-Za-z0-9]} $name _]"]
-    if {$buffer eq "NULL" || [[[$buffer findITerm A] getNet] getName] ne [$net getName]} {
-      connect_macro $inst $net
-      incr changed
-    }
+    set choice($name) [list $net $t $count]
+    connect_macro $inst $net $count
   }
-  if {!$changed && $round > 0} {
-    foreach inst $macros {
-      set name [$inst getName]
-      if {$off($name)} { set reach($name) [expr {$reach($name) + 300 * $dbu}] }
-    }
-    continue
-  }
+
   detailed_placement
   estimate_parasitics -placement
   set mean [register_mean core_clk $corner]
   set target [expr {$mean - $lead}]
   set worst 0.0
+  set delays {}
   foreach inst $macros {
     set name [$inst getName]
-    set t [::bfi_clocks::arrival [get_pins "$name/A_CLK"] core_clk $corner]
-    set beyond($name) [expr {$t - $tap_arrival($name)}]
-    set worst [expr {max($worst, abs($t - $target))}]
-    set off($name) [expr {abs($t - $target) > 0.1}]
-    if {$off($name)} { set reach($name) [expr {$reach($name) + 300 * $dbu}] }
-    puts [format "cts_schedule: round %d %s/A_CLK %.3f ns, lead %.3f ns" $round $name $t [expr {$mean - $t}]]
-    set buffer [$block findInst "macro_clkbuf_[regsub -all {[^A-Za-z0-9]} $name _]"]
-    if {![info exists best_error($name)] || abs($t - $target) < $best_error($name)} {
-      set best_error($name) [expr {abs($t - $target)}]
-      set best_net($name) [[$buffer findITerm A] getNet]
+    lassign $choice($name) net t count
+    set arrival [::bfi_clocks::arrival [get_pins "$name/A_CLK"] core_clk $corner]
+    set cells 0.0
+    for {set i 1} {$i <= $count} {incr i} {
+      set cell "macro_clkdelay_[tag $inst]_$i"
+      set d [expr {[::bfi_clocks::arrival [get_pins $cell/X] core_clk $corner] - \
+        [::bfi_clocks::arrival [get_pins $cell/A] core_clk $corner]}]
+      set cells [expr {$cells + $d}]
+      lappend delays $d
     }
+    set beyond($name) [expr {$arrival - $t - $cells}]
+    set worst [expr {max($worst, abs($arrival - $target))}]
+    if {abs($arrival - $target) > 0.1} { set reach($name) [expr {$reach($name) + 300 * $dbu}] }
+    puts [format "cts_schedule: round %d %s/A_CLK %.3f ns, lead %.3f ns, %d delay cells" \
+      $round $name $arrival [expr {$mean - $arrival}] $count]
   }
-  if {$worst < 0.1} break
+  if {[llength $delays]} {
+    set sum 0.0
+    foreach d $delays { set sum [expr {$sum + $d}] }
+    set delay [expr {$sum / [llength $delays]}]
+  }
+  puts [format "cts_schedule: round %d worst %.3f ns from target, delay cell %.3f ns" $round $worst $delay]
+  if {$best_worst eq "" || $worst < $best_worst} {
+    set best_worst $worst
+    foreach inst $macros { set best_choice([$inst getName]) $choice([$inst getName]) }
+  }
+  if {$worst < 0.05} break
 }
 
-# A later round can move a macro further from its target than an earlier
-# one did: each macro goes back to the tree net that came closest, unless
-# another macro now uses that net.
-set taken {}
-foreach inst $macros {
-  set buffer [$block findInst "macro_clkbuf_[regsub -all {[^A-Za-z0-9]} [$inst getName] _]"]
-  dict set taken [[[$buffer findITerm A] getNet] getName] 1
-}
-set restored 0
-foreach inst $macros {
-  set name [$inst getName]
-  set buffer [$block findInst "macro_clkbuf_[regsub -all {[^A-Za-z0-9]} $name _]"]
-  set now [[$buffer findITerm A] getNet]
-  if {[$now getName] eq [$best_net($name) getName]} continue
-  if {[dict exists $taken [$best_net($name) getName]]} continue
-  dict unset taken [$now getName]
-  dict set taken [$best_net($name) getName] 1
-  connect_macro $inst $best_net($name)
-  incr restored
-}
-if {$restored} {
+# A later round can end further from the target than an earlier one: the
+# round with the smallest worst error is restored.
+if {$worst > $best_worst} {
+  foreach inst $macros {
+    lassign $best_choice([$inst getName]) net t count
+    connect_macro $inst $net $count
+  }
   detailed_placement
   estimate_parasitics -placement
-  set mean [register_mean core_clk $corner]
-  foreach inst $macros {
-    set name [$inst getName]
-    set t [::bfi_clocks::arrival [get_pins "$name/A_CLK"] core_clk $corner]
-    puts [format "cts_schedule: closest %s/A_CLK %.3f ns, lead %.3f ns" $name $t [expr {$mean - $t}]]
-  }
 }
-
+set mean [register_mean core_clk $corner]
+foreach inst $macros {
+  set name [$inst getName]
+  set arrival [::bfi_clocks::arrival [get_pins "$name/A_CLK"] core_clk $corner]
+  puts [format "cts_schedule: chosen %s/A_CLK %.3f ns, lead %.3f ns, %d delay cells" \
+    $name $arrival [expr {$mean - $arrival}] [lindex $best_choice($name) 2]]
+}
 # axi_clk balance
 # axi_clk has 225 registers and a much shorter tree. Delay cells between its
 # port and the tree's root bring its register mean to core_clk's at the slow
@@ -192,7 +212,7 @@ puts [format "cts_schedule: axi_clk %.3f ns early" $gap]
 
 proc add_delay {cell location count} {
   for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell $cell -net axi_clk -location $location -buffer_name axi_clk_delay -net_name axi_clk_delay
+    insert_buffer -buffer_cell $cell -net axi_clk -location $location -buffer_name axi_clk_delay_cell -net_name axi_clk_delay_net
   }
   detailed_placement
   estimate_parasitics -placement

@@ -99,9 +99,13 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $fill fill cells taken out"
 
-# only new and resized cells move
+# repairs move no placed cell, and the macros stay LOCKED throughout
+set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
+  }
 }
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -110,8 +114,9 @@ repair_design_helper
 repair_timing_helper
 source [file join $::env(DESIGN_DIR) .. lib split_long_nets.tcl]
 puts "eco: [::split_long_nets sg13g2_buf_8] long nets split"
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
 }
 detailed_placement
 check_placement

@@ -1,6 +1,10 @@
 # Settings of the place stage, included by config.mk. The stage and those
 # after it rerun when this file changes.
 
+# wire estimate, fitted to sign-off's extraction of a routed base (make
+# rc-correlate); timing-driven placement is the first stage that reads it
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/setRC.tcl
+
 # placement
 export SCAN_CHAINS = 8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/stitch.tcl
