@@ -70,12 +70,16 @@ reset-check: place
 	grep -q 'without a synchronizer' build/reset_bad.log
 
 # The flow from a clean checkout to GDS, then sign-off and the project's own
-# checks on the final database. They run one after the other under -k, so a
-# failed sign-off run does not stop the checks.
+# checks on the final database of each revision: the base at 114 MHz, then
+# eco118, made by timing ECO rounds on the final base database. The checks of
+# a revision run one after the other under -k, so a failed sign-off run does
+# not stop them.
 FINAL = build/flow/results/ihp-sg13g2/bfi/repaired
 FINAL_CHECKS = final-measure final-resets final-scan final-slack
+ECO118 = build/flow/results/ihp-sg13g2/bfi/eco118
+ECO118_CHECKS = eco118-measure eco118-resets eco118-scan eco118-slack eco118-frozen
 
-.PHONY: $(FINAL_CHECKS)
+.PHONY: $(FINAL_CHECKS) $(ECO118_CHECKS)
 
 final-measure:
 	$(MAKE) -C flow measure measure-bad
@@ -91,12 +95,34 @@ final-scan:
 final-slack:
 	$(MAKE) -C flow slack
 
-.PHONY: signoff signoff-run views
+eco118-measure:
+	$(MAKE) -C flow measure MEASURE_DESIGN=../$(ECO118)/6_final.odb \
+	  MEASURE_SPEF=../build/signoff-eco118/parasitics MEASURE_LOG=../build/flow/measure_eco118.log
+
+eco118-resets:
+	python3 scripts/check_resets.py $(ECO118)/6_final.v
+
+eco118-scan:
+	$(MAKE) scan-shift SCAN_DATABASE=$(ECO118)/6_final.odb SCAN_BUILD=build/scan-eco118
+
+eco118-slack:
+	$(MAKE) -C flow slack SLACK_DESIGN=../$(ECO118)/6_final.odb \
+	  SLACK_PARASITICS=../build/signoff-eco118/parasitics SLACK_LOG=../build/flow/slack_eco118.log
+
+# macros and grid of eco118 against the base database, and the check on a
+# moved macro and a cut strap
+eco118-frozen:
+	$(MAKE) -C flow check-frozen check-frozen-bad
+
+.PHONY: signoff signoff-base signoff-eco118 signoff-run signoff-eco118-run views views-eco118
 
 # The recorded runs used eight threads; the routers' results depend on it.
 SIGNOFF_THREADS = 8
+SIGNOFF_ECO118 = signoff run signoff/bfi_eco118.toml
 
-signoff:
+signoff: signoff-base signoff-eco118
+
+signoff-base:
 	$(MAKE) -C flow THREADS=$(SIGNOFF_THREADS) gds
 	$(SIGNOFF) --only parasitics -D variant=base -j $(SIGNOFF_THREADS) --out build/signoff-base
 	$(MAKE) -C flow THREADS=$(SIGNOFF_THREADS) eco1
@@ -107,6 +133,23 @@ signoff:
 signoff-run:
 	$(SIGNOFF) --record -j $(SIGNOFF_THREADS) --out build/signoff-full
 
-# hand-off views of the base revision
+# the first eco118 round reads the final base's extraction
+signoff-eco118:
+	$(MAKE) -C flow THREADS=$(SIGNOFF_THREADS) repaired
+	$(SIGNOFF) --only parasitics -j $(SIGNOFF_THREADS) --out build/signoff-repaired
+	$(MAKE) -C flow THREADS=$(SIGNOFF_THREADS) eco118_1
+	$(SIGNOFF_ECO118) --only parasitics -D variant=eco118_1 -j $(SIGNOFF_THREADS) --out build/signoff-eco118_1
+	$(MAKE) -C flow THREADS=$(SIGNOFF_THREADS) eco118
+	$(MAKE) -k -j 1 signoff-eco118-run $(ECO118_CHECKS)
+
+signoff-eco118-run:
+	$(SIGNOFF_ECO118) --record -j $(SIGNOFF_THREADS) --out build/signoff-eco118
+
+# hand-off views of each revision
 views:
 	$(MAKE) -C flow THREADS=$(THREADS) views
+
+views-eco118:
+	$(MAKE) -C flow THREADS=$(THREADS) views VIEWS=../build/views-eco118 CORE_PERIOD=8.474 \
+	  VIEW_DESIGN=../$(ECO118)/6_final.odb VIEW_GDS=../$(ECO118)/6_final.gds \
+	  ECO_START=../$(FINAL)/6_final.odb

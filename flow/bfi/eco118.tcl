@@ -1,0 +1,176 @@
+# One timing ECO round of the eco118 revision on a routed database, with
+# sign-off's extracted parasitics of that database. ECO_SOURCE names the
+# variant that is read ('repaired', the final base, for the first round); the
+# round is written as 6_1_fill of its own variant. Macros, pins, outline, grid
+# and clock tree stay as they are: clock tree cells are dont_touch and stay
+# in place, and only new and resized cells are legalized.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../$::env(ECO_SOURCE)/6_final.odb ../$::env(ECO_SOURCE)/6_final.sdc
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
+set block [ord::get_db_block]
+puts "eco118: core_clk period [get_property [get_clocks core_clk] period] ns"
+
+proc report_round {when} {
+  puts "eco118: $when"
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+  report_checks -path_delay max -format end -group_path_count 5
+  report_checks -path_delay min -format end -group_path_count 5
+}
+report_round before
+
+# every cell and the pins of every net before the round
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+}
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set terms {}
+    foreach it [$net getITerms] {
+      lassign [[$it getInst] getLocation] x y
+      lappend terms "[[$it getInst] getName]/[[$it getMTerm] getName]/[[[$it getInst] getMaster] getName]/$x/$y"
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+set before [net_pins]
+
+# The clock tree is frozen: every cell and net from a clock port down to the
+# registers' and macros' clock pins, the tree stage's macro and axi_clk delay
+# cells included, is dont_touch for the round. The walk goes backward from
+# each clock pin through single-input cells.
+set clock_pins {CLK A_CLK B_CLK GATE GATE_N}
+set tree_nets {}
+set tree_insts {}
+set todo {}
+foreach inst [$block getInsts] {
+  foreach it [$inst getITerms] {
+    if {[[$it getMTerm] getName] in $clock_pins && [$it getNet] ne "NULL"} {
+      lappend todo [$it getNet]
+    }
+  }
+}
+while {[llength $todo]} {
+  set net [lindex $todo end]
+  set todo [lrange $todo 0 end-1]
+  set name [$net getName]
+  if {[dict exists $tree_nets $name]} continue
+  dict set tree_nets $name $net
+  foreach it [$net getITerms] {
+    if {![$it isOutputSignal]} continue
+    set inst [$it getInst]
+    set inputs {}
+    foreach in [$inst getITerms] {
+      if {[$in isInputSignal] && [$in getNet] ne "NULL"} { lappend inputs [$in getNet] }
+    }
+    if {[llength $inputs] != 1 || [[$inst getMaster] isBlock]} continue
+    dict set tree_insts [$inst getName] $inst
+    lappend todo [lindex $inputs 0]
+  }
+}
+set tree [concat [dict values $tree_nets] [dict values $tree_insts]]
+foreach object $tree { $object setDoNotTouch 1 }
+puts "eco118: clock tree of [dict size $tree_insts] cells and [dict size $tree_nets] nets dont_touch"
+
+# The kit's fill cells are plain CORE cells, which remove_fillers leaves.
+set fill 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    odb::dbInst_destroy $inst
+    incr fill
+  }
+}
+puts "eco118: $fill fill cells taken out"
+
+# repairs move no placed cell
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+
+# electrical limits, setup by sizing, then with buffers, hold at fast last
+repair_design_helper
+source [file join $::env(DESIGN_DIR) .. lib split_long_nets.tcl]
+puts "eco118: [::split_long_nets sg13g2_buf_8] long nets split"
+repair_timing_helper -setup -sequence "sizeup,swap"
+report_round "after sizing"
+repair_timing_helper -setup
+report_round "after buffering"
+repair_timing_helper -hold
+report_round "after hold"
+
+# only new and resized cells are legalized
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    incr changed
+  }
+}
+puts "eco118: $changed new or resized cells to legalize"
+detailed_placement
+check_placement
+
+# every cell back to its status before the round, new cells PLACED
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $cells $name] master x y status
+  $inst setPlacementStatus $status
+  if {$master ne [[$inst getMaster] getName]} { incr resized }
+  lassign [$inst getLocation] nx ny
+  if {$nx != $x || $ny != $y} { incr moved }
+}
+set removed 0
+dict for {name data} $cells {
+  if {[$block findInst $name] eq "NULL" && [lindex $data 0] ni $::env(FILL_CELLS)} { incr removed }
+}
+foreach object $tree { $object setDoNotTouch 0 }
+
+# wires of the nets whose pins changed or moved
+set after [net_pins]
+set touched 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  incr touched
+}
+puts "eco118: cells added $added, removed $removed, resized $resized, moved $moved; nets to route again $touched"
+
+global_route -end_incremental
+if {$touched} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+  if {[repair_antennas]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+  }
+  check_antennas
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+estimate_parasitics -global_routing
+report_round "after routing, estimated parasitics"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
