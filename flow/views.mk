@@ -25,3 +25,35 @@ $(VIEWS)/bfi_%.lib $(VIEWS)/bfi_%.spef $(VIEWS)/bfi_%.sdc: $(VIEW_DESIGN) $(VIEW
 
 # the typical run also writes the abstract and the netlist
 $(VIEWS)/bfi.lef $(VIEWS)/bfi.v: $(VIEWS)/bfi_typ.lib ;
+
+# scan chains as traced in the database, and the ECO's change list against
+# the database it started from when ECO_START names one
+ECO_START ?=
+SCAN_ORDER_BAD = $(WORK)/views-bad
+
+views: $(VIEWS)/bfi_scan_chains.txt
+
+$(VIEWS)/bfi_scan_chains.txt: $(VIEW_DESIGN) lib/scan_order.tcl lib/scan.tcl
+	mkdir -p $(@D)
+	SCAN_ORDER_DESIGN=$(VIEW_DESIGN) SCAN_ORDER_OUT=$@ $(OPENROAD) -log $(VIEWS)/bfi_scan_chains.log lib/scan_order.tcl
+
+ifneq ($(ECO_START),)
+views: $(VIEWS)/bfi_eco_changes.txt
+
+$(VIEWS)/bfi_eco_changes.txt: $(ECO_START) $(VIEW_DESIGN) lib/eco_changes.tcl
+	mkdir -p $(@D)
+	ECO_START=$(ECO_START) ECO_FINAL=$(VIEW_DESIGN) ECO_CHANGES_OUT=$@ $(OPENROAD) -log $(VIEWS)/bfi_eco_changes.log lib/eco_changes.tcl
+endif
+
+.PHONY: scan-order-bad
+
+# a chain cut at one scan input, which must fail
+scan-order-bad: $(VIEW_DESIGN) ../tests/cases/scan_order_cut.tcl lib/scan_order.tcl
+	mkdir -p $(SCAN_ORDER_BAD)
+	SCAN_CUT_DESIGN=$(VIEW_DESIGN) SCAN_CUT_BAD=$(SCAN_ORDER_BAD)/cut_scd.odb $(OPENROAD) ../tests/cases/scan_order_cut.tcl
+	! SCAN_ORDER_DESIGN=$(SCAN_ORDER_BAD)/cut_scd.odb SCAN_ORDER_OUT=$(SCAN_ORDER_BAD)/cut_scd.txt \
+	  $(OPENROAD) lib/scan_order.tcl > $(SCAN_ORDER_BAD)/cut_scd.log
+	cat $(SCAN_ORDER_BAD)/cut_scd.log
+	grep -q 'does not reach scan_out' $(SCAN_ORDER_BAD)/cut_scd.log
+	grep -q '^scan_order: FAIL' $(SCAN_ORDER_BAD)/cut_scd.log
+	test ! -e $(SCAN_ORDER_BAD)/cut_scd.txt
