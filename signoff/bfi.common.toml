@@ -9,13 +9,6 @@ synth = "build/flow/results/ihp-sg13g2/bfi/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/bfi/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/bfi/$variant/6_final.gds"
 
-# The kit's extra rules run on one core each; on this die two of them had
-# not finished after two hours on the base GDS (run r08). A release run of a
-# design over 10,000 cells leaves them out as well, and signoff prints the
-# setting on every run. The README says which GDS they were run on.
-[decks]
-extra_rules = false
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -31,3 +31,11 @@ reason = "eco118 is made by timing ECO rounds on the routed base database, with 
 figure = "eco_cells"
 value = "cells_added + cells_resized + cells_moved"
 max = 2224
+
+# The kit's extra rules run on one core each; on this die two of them had
+# not finished after two hours on the base GDS (run r08). A release run of a
+# design over 10,000 cells leaves them out as well, and signoff prints the
+# setting on every run. signoff/bfi_decks.toml runs them, with the density
+# rules, on the same GDS.
+[decks]
+extra_rules = false
