@@ -424,6 +424,7 @@ Write-backs land on odd cycles, so reads and writes never meet on a bank.
    * - output reads
      - one row a slot, taken from the inverse stream whenever the reader has
        room for a row
+     - none
 
 With one butterfly unit, the unit takes both word pairs of a slot in turn: pair
 0 is written back nine cycles after the read and pair 1 eleven cycles after it.
@@ -509,6 +510,164 @@ Units
    * - ``bfi_reset_sync``
      - both
      - reset synchronizer with test bypass
+
+Size
+~~~~
+
+The size of each unit was measured on the RTL of commit 1184eee (the RTL of
+runs r09 and r10) by the flow's own synthesis with every module kept as its own level
+(``make -C flow -f unit_size.mk``).
+Cells are counted as the flow counts them once the floorplan has removed the
+buffers that ABC leaves, so buffers, delay cells and tie cells are left out.
+Area is the Liberty area of the counted cells.
+The area after scan adds 14.515 um2 for every register, the difference between
+``sg13g2_sdfrbpq_1`` and ``sg13g2_dfrbpq_1`` that the scan replacement makes in
+the final database of run r09.
+The plan gave no figure per unit, so the planned figures stand only for the
+whole block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - copies
+     - logic cells
+     - registers
+     - area (um2)
+     - after scan (um2)
+     - share of cells
+   * - ``bfi_butterfly``
+     - 2
+     - 22,053
+     - 1,650
+     - 273,127
+     - 297,077
+     - 34.0%
+   * - ``bfi_mf_multiplier`` (matched filter and shading)
+     - 1
+     - 26,167
+     - 1,722
+     - 322,511
+     - 347,507
+     - 40.4%
+   * - ``bfi_input_writer``
+     - 1
+     - 1,598
+     - 292
+     - 25,559
+     - 29,798
+     - 2.5%
+   * - ``bfi_scheduler``
+     - 1
+     - 2,975
+     - 715
+     - 56,839
+     - 67,217
+     - 4.6%
+   * - ``bfi_beam_reader``
+     - 1
+     - 2,067
+     - 679
+     - 44,926
+     - 54,782
+     - 3.2%
+   * - ``bfi_coef_fetch``
+     - 1
+     - 1,512
+     - 472
+     - 32,868
+     - 39,719
+     - 2.3%
+   * - ``bfi_axi_regs``
+     - 1
+     - 1,109
+     - 219
+     - 18,297
+     - 21,476
+     - 1.7%
+   * - ``bfi_sram_512x64`` (capture flops)
+     - 10
+     - 640
+     - 640
+     - 31,353
+     - 40,643
+     - 1.0%
+   * - ``bfi_clock_gate``
+     - 5
+     - 5
+     - 0
+     - 154
+     - 154
+     - 0.0%
+   * - ``bfi_reset_sync``
+     - 3
+     - 12
+     - 9
+     - 495
+     - 626
+     - 0.0%
+   * - ``bfi`` top level (bank data selects)
+     - 1
+     - 6,633
+     - 0
+     - 64,520
+     - 64,520
+     - 10.2%
+   * - sum of the units
+     -
+     - 64,771
+     - 6,398
+     - 870,650
+     - 963,518
+     -
+   * - flat netlist, as the flow builds it
+     -
+     - 61,303
+     - 6,316
+     - 843,595
+     - 935,273
+     -
+   * - planned
+     -
+     - about 31,000 instances
+     - not estimated
+     - not estimated
+     - 600,000
+     -
+
+The hand-off asked for about 31,000 instances (Camas-BFI hand-off, first
+paragraph), and the architecture estimated 0.6 mm2 of standard cells after
+scan insertion (Camas-BFI architecture, Floorplan).
+The flat netlist holds twice that count and 1.56 times that area.
+Most of the excess is in the 20 products of 16 x 16 bits, 12 in the matched
+filter and four in each butterfly unit, each taken as two registered 16 x 8
+products.
+The butterfly units and the matched filter hold 48,220 logic cells, 74% of the
+block, which is more than the whole estimate.
+Their operand queues and product registers make up 3,372 of the 6,398
+registers.
+The top level's bank data selects take another 6,633 cells, because every
+bank's 64-bit write data is chosen from eight sources and every spectra bank
+input passes the fill and transform select.
+The architecture's table of units has no row for this logic.
+The control units (writer, scheduler, reader, coefficient fetch and AXI
+registers) together take 9,261 cells, 14% of the block.
+
+The sum of the units exceeds the flat netlist by 3,468 logic cells (5.7%),
+82 registers and 27,055 um2 (3.2%).
+Kept module boundaries stop Yosys from merging the registers that the two
+lockstep butterfly units hold in common, such as their copies of the twiddle
+word, and from carrying constants across ports, and ABC maps each module on
+its own.
+The figures per unit are therefore a few percent high, and their shares hold.
+
+Scan replacement swaps all 6,316 flops for ``sg13g2_sdfrbpq_1`` (three of them
+were later resized to ``sg13g2_sdfrbpq_2``), which adds 91,678 um2, 10.9% of the
+logic area.
+The flat count stays 697 cells under the sign-off ceiling of 62,000 cells,
+which is unchanged.
+The design was measured as it stands, with nothing added or removed to meet
+the ceiling.
 
 Butterfly path
 ~~~~~~~~~~~~~~

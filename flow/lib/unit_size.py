@@ -1,0 +1,184 @@
+import argparse
+import collections
+import re
+
+UNITS = [
+    ("bfi_butterfly", "butterfly units"),
+    ("bfi_mf_multiplier", "matched filter and shading"),
+    ("bfi_input_writer", "input writer"),
+    ("bfi_scheduler", "pass scheduler"),
+    ("bfi_beam_reader", "beam reader"),
+    ("bfi_coef_fetch", "coefficient fetch"),
+    ("bfi_axi_regs", "AXI4-Lite registers"),
+    ("bfi_sram_512x64", "SRAM wrappers, capture flops"),
+    ("bfi_clock_gate", "clock gates"),
+    ("bfi_reset_sync", "reset synchronizers"),
+    ("bfi", "top level, bank data selects"),
+]
+
+IDENTIFIER = r"(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)"
+INSTANCE = re.compile(r"^\s*" + IDENTIFIER + r"\s+" + IDENTIFIER + r"\s*\(")
+KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign"}
+
+
+def read_liberty(path):
+    kinds = {}
+    areas = {}
+    text = open(path).read()
+    starts = list(re.finditer(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M))
+    for index, match in enumerate(starts):
+        end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
+        body = text[match.end():end]
+        name = match.group(1)
+        areas[name] = float(re.search(r"\barea\s*:\s*([0-9.]+)", body).group(1))
+        functions = re.findall(r"\bfunction\s*:\s*\"([^\"]*)\"", body)
+        if re.search(r"\bff\s*\(", body):
+            kinds[name] = "register"
+        elif "clock_gating_integrated_cell" in body:
+            kinds[name] = "clock gate"
+        elif functions in (["0"], ["1"]):
+            kinds[name] = "tie"
+        elif len(functions) == 1 and re.fullmatch(r"[A-Za-z_]\w*", functions[0]):
+            kinds[name] = "buffer"
+        else:
+            kinds[name] = "logic"
+    return kinds, areas
+
+
+def read_netlist(path):
+    modules = collections.OrderedDict()
+    current = None
+    for line in open(path):
+        if line.startswith("module "):
+            current = line.split()[1].split("(")[0]
+            modules[current] = collections.Counter()
+        elif line.startswith("endmodule"):
+            current = None
+        elif current is not None:
+            match = INSTANCE.match(line)
+            if match and match.group(1) not in KEYWORDS:
+                modules[current][match.group(1)] += 1
+    return modules
+
+
+# Slang names each kept instance's module "name$path", Yosys "$paramod\name\...".
+def unit_of(module):
+    name = module.lstrip("\\")
+    if name.startswith("$paramod"):
+        name = name.split("\\")[1]
+    return name.split("$")[0]
+
+
+def count_cells(modules, top, kinds, areas):
+    totals = collections.defaultdict(collections.Counter)
+    copies_of = collections.Counter()
+    macros = collections.Counter()
+
+    def walk(module, copies):
+        copies_of[unit_of(module)] += copies
+        for cell, number in modules[module].items():
+            if cell in modules:
+                walk(cell, copies * number)
+            elif cell in kinds:
+                row = totals[unit_of(module)]
+                row[kinds[cell]] += copies * number
+                row[kinds[cell] + " area"] += copies * number * areas[cell]
+            else:
+                macros[cell] += copies * number
+
+    walk(top, 1)
+    return totals, copies_of, macros
+
+
+def logic_cells(row):
+    return row["logic"] + row["register"] + row["clock gate"]
+
+
+def logic_area(row):
+    return row["logic area"] + row["register area"] + row["clock gate area"]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--hierarchical", required=True)
+    parser.add_argument("--flat", required=True)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--scan")
+    parser.add_argument("--command", required=True)
+    parser.add_argument("--commit", default="unknown")
+    parser.add_argument("--top", default="bfi")
+    options = parser.parse_args()
+
+    kinds, areas = read_liberty(options.liberty)
+    units, copies_of, macros = count_cells(read_netlist(options.hierarchical), options.top, kinds, areas)
+    flat, _, _ = count_cells(read_netlist(options.flat), options.top, kinds, areas)
+    flat = flat[options.top]
+
+    # scan flops
+    # Without a final database the scan flop is taken as sg13g2_sdfrbpq_1
+    # against sg13g2_dfrbpq_1, the pair that scan_replace swaps.
+    scan_rows = []
+    if options.scan:
+        for line in open(options.scan):
+            _, name, count, area, plain, plain_area = line.split()
+            scan_rows.append((name, int(count), float(area), plain, float(plain_area)))
+        scan_source = options.scan
+    else:
+        scan_rows.append(("sg13g2_sdfrbpq_1", flat["register"], areas["sg13g2_sdfrbpq_1"],
+                          "sg13g2_dfrbpq_1", areas["sg13g2_dfrbpq_1"]))
+        scan_source = options.liberty
+    scan_flops = sum(row[1] for row in scan_rows)
+    scan_added = sum(row[1] * (row[2] - row[4]) for row in scan_rows)
+    per_flop = scan_added / scan_flops
+
+    # table
+    print(f"generated by {options.command}, RTL of commit {options.commit}")
+    print(f"units from {options.hierarchical}")
+    print(f"flat reference {options.flat}, scan from {scan_source}")
+    print("logic cells leave out buffers, delay cells and tie cells, as the floorplan's buffer removal does")
+    print("area is that of the logic cells in um2, after scan adds the scan flop increase for every register")
+    print()
+    header = (f"{'unit':<30} {'module':<18} {'copies':>6} {'logic':>7} {'regs':>6} {'share':>6} "
+              f"{'area':>9} {'after scan':>10} {'abc buffers':>11}")
+    print(header)
+    total = collections.Counter()
+    total_logic = sum(logic_cells(row) for row in units.values())
+    for module, title in UNITS:
+        row = units.get(module, collections.Counter())
+        total.update(row)
+        cells = logic_cells(row)
+        area = logic_area(row)
+        print(f"{title:<30} {module:<18} {copies_of[module]:>6} {cells:>7,} {row['register']:>6,} "
+              f"{100.0 * cells / total_logic:>5.1f}% {area:>9,.0f} {area + row['register'] * per_flop:>10,.0f} "
+              f"{row['buffer']:>11,}")
+
+    def summary(title, row):
+        cells = logic_cells(row)
+        area = logic_area(row)
+        print(f"{title:<30} {'':<18} {'':>6} {cells:>7,} {row['register']:>6,} {'':>6} {area:>9,.0f} "
+              f"{area + row['register'] * per_flop:>10,.0f} {row['buffer']:>11,}")
+        return cells, area
+
+    sum_cells, sum_area = summary("sum of units", total)
+    flat_cells, flat_area = summary("flat synthesis", flat)
+
+    # sum against flat
+    print()
+    print(f"sum against flat: {sum_cells - flat_cells:+,} logic cells "
+          f"({100.0 * (sum_cells - flat_cells) / flat_cells:+.1f}%), "
+          f"{total['register'] - flat['register']:+,} registers, "
+          f"{sum_area - flat_area:+,.0f} um2 ({100.0 * (sum_area - flat_area) / flat_area:+.1f}%)")
+    print(f"tie cells: {total['tie']} in the units, {flat['tie']} flat")
+    for cell, count in sorted(macros.items()):
+        print(f"macros, not counted: {count} {cell}")
+
+    # scan cost
+    print()
+    print("scan flops")
+    for name, count, area, plain, plain_area in scan_rows:
+        print(f"  {count:,} {name} of {area:.4f} um2 for {plain} of {plain_area:.4f} um2")
+    print(f"  added by scan replacement: {scan_added:,.0f} um2, {per_flop:.4f} um2 a flop, "
+          f"{100.0 * scan_added / flat_area:.1f}% of the flat logic area")
+
+
+main()
