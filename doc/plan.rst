@@ -465,6 +465,43 @@ The 24,000-cycle target therefore needs two units, with a margin of 4.8%.
 The model also checks the contents of every word after every pass against the
 layout above.
 
+Sample rate in each revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A block takes 192 new samples on each element, so the sample rate that the
+block sustains is 192 over the time of one block.
+The cycle count is the same in both revisions, since ``eco118`` changes no RTL;
+only the clock differs.
+The measured figure is the testbench's ``FIGURE block_cycles`` of
+``+test=workload`` (22,843 cycles in run r09; the model's schedule gives
+22,838); the bound is the specification's 24,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``core_clk``
+     - front end
+     - front end's interval (cycles per block)
+     - at 24,000 cycles
+     - at 22,843 cycles (measured)
+   * - base
+     - 8.771 ns (114.01 MHz)
+     - 900 kS/s
+     - 24,323
+     - 210.5 us, 912 kS/s
+     - 200.4 us, 958 kS/s
+   * - ``eco118``
+     - 8.474 ns (118.01 MHz)
+     - 930 kS/s
+     - 24,363
+     - 203.4 us, 944 kS/s
+     - 193.6 us, 992 kS/s
+
+Each revision keeps up with its front end with the bound alone: a block at
+24,000 cycles ends 323 cycles (base) and 363 cycles (``eco118``) before the
+front end has delivered the next 192 samples.
+
 Units
 -----
 
