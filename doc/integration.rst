@@ -75,7 +75,8 @@ Floorplan
 
 The outline, the macro places and the pin sides are given in the plan
 (doc/plan.rst, Floorplan).
-The block is 3775.20 x 1273.86 um.
+The die is 3833.76 x 1296.54 um (4,970,623 um2) with a core of 3813.60 x 1273.86
+um; the outline is the same in both revisions.
 
 Port budgets
 ------------

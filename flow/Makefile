@@ -271,3 +271,6 @@ clean:
 
 include views.mk
 include frozen.mk
+include paths.mk
+include congestion.mk
+include tree.mk
