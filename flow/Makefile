@@ -103,11 +103,11 @@ eco_round = test -s $(2)/slow_1p08V_125C.spef && test -s $(2)/fast_1p32V_m40C.sp
   run RUN_SCRIPT=bfi/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
 $(ECO1)/6_1_fill.odb: $(RESULTS)/6_final.odb $(call stamp,bfi/eco.tcl lib/clocks.tcl \
-  lib/split_long_nets.tcl)
+  lib/split_long_nets.tcl lib/diodes.tcl)
 	$(call eco_round,eco1,$(ECO1_PARASITICS),base)
 
 $(REPAIRED)/6_1_fill.odb: $(ECO1)/6_final.odb $(call stamp,bfi/eco.tcl lib/clocks.tcl \
-  lib/split_long_nets.tcl)
+  lib/split_long_nets.tcl lib/diodes.tcl)
 	$(call eco_round,repaired,$(ECO_PARASITICS),eco1)
 
 $(ECO1)/6_final.odb: $(ECO1)/6_1_fill.odb
@@ -139,11 +139,11 @@ eco118_round = test -s $(2)/slow_1p08V_125C.spef && test -s $(2)/fast_1p32V_m40C
   $(ORFS) FLOW_VARIANT=$(1) ECO_SOURCE=$(3) ECO_PARASITICS=$(abspath $(2)) CORE_PERIOD=8.474 \
   run RUN_SCRIPT=bfi/eco118.tcl RUN_LOG_NAME_STEM=6_0_eco118
 
-$(ECO118_1)/6_1_fill.odb: $(REPAIRED)/6_final.odb $(call stamp,bfi/eco118.tcl lib/split_long_nets.tcl \
+$(ECO118_1)/6_1_fill.odb: $(REPAIRED)/6_final.odb $(call stamp,bfi/eco118.tcl lib/split_long_nets.tcl lib/diodes.tcl \
   bfi/flow.sdc ../constraints/bfi_func.sdc)
 	$(call eco118_round,eco118_1,$(ECO118_1_PARASITICS),repaired)
 
-$(ECO118)/6_1_fill.odb: $(ECO118_1)/6_final.odb $(call stamp,bfi/eco118.tcl lib/split_long_nets.tcl \
+$(ECO118)/6_1_fill.odb: $(ECO118_1)/6_final.odb $(call stamp,bfi/eco118.tcl lib/split_long_nets.tcl lib/diodes.tcl \
   bfi/flow.sdc ../constraints/bfi_func.sdc)
 	$(call eco118_round,eco118,$(ECO118_PARASITICS),eco118_1)
 

@@ -110,10 +110,14 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+source [file join $::env(DESIGN_DIR) .. lib diodes.tcl]
+set diodes [::detach_diodes]
+puts "eco: [llength $diodes] antenna diodes off their nets for the repairs"
 repair_design_helper
 repair_timing_helper
 source [file join $::env(DESIGN_DIR) .. lib split_long_nets.tcl]
 puts "eco: [::split_long_nets sg13g2_buf_8] long nets split"
+puts "eco: [::attach_diodes $diodes] antenna diodes back beside their gates"
 foreach name $locked {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
@@ -135,7 +139,9 @@ puts "eco: $touched nets to route again"
 global_route -end_incremental
 if {$touched} {
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-  if {[repair_antennas]} {
+
+  # a reroute after diodes can break the rule on another net (run r10)
+  for {set pass 0} {$pass < 3 && [repair_antennas]} {incr pass} {
     detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
   }
   check_antennas

@@ -99,6 +99,9 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+source [file join $::env(DESIGN_DIR) .. lib diodes.tcl]
+set diodes [::detach_diodes]
+puts "eco118: [llength $diodes] antenna diodes off their nets for the repairs"
 
 # electrical limits, setup by sizing, then with buffers, hold at fast last
 repair_design_helper
@@ -110,6 +113,7 @@ repair_timing_helper -setup
 report_round "after buffering"
 repair_timing_helper -hold
 report_round "after hold"
+puts "eco118: [::attach_diodes $diodes] antenna diodes back beside their gates"
 
 # only new and resized cells are legalized
 set changed 0
@@ -160,7 +164,9 @@ puts "eco118: cells added $added, removed $removed, resized $resized, moved $mov
 global_route -end_incremental
 if {$touched} {
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-  if {[repair_antennas]} {
+
+  # a reroute after diodes can break the rule on another net (run r10)
+  for {set pass 0} {$pass < 3 && [repair_antennas]} {incr pass} {
     detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
   }
   check_antennas
