@@ -39,3 +39,7 @@ max = 2224
 # rules, on the same GDS.
 [decks]
 extra_rules = false
+
+# the workload bench runs core_clk at the revision's period
+[power]
+workload = "test=workload +period_ns=8.474"
