@@ -7,7 +7,7 @@ Each row gives the failing case that was shown, its severity, the fix that the
 specification now carries or the reason for none, and the test or run that
 covers it.
 Testbench runs are named by their plusargs (``test=workload`` and so on).
-Rows whose test or run does not exist yet are listed in ``signoff/pending``.
+Every row has its test or run; none is pending.
 
 .. list-table::
    :header-rows: 1
@@ -86,17 +86,17 @@ Rows whose test or run does not exist yet are listed in ``signoff/pending``.
      - Only ``A_DOUT`` is registered at the pin edge; the issue and write-back
        registers drive the macros directly, and the write-back lands in cycle 9.
      - RTL assertion in ``bfi_scheduler``; slow-corner timing of every macro
-       input (``make -C flow slack`` on the repaired database, run r09:
-       +0.804 ns at 8.771 ns, +0.507 ns at 8.474 ns)
+       input (``make -C flow slack`` on the repaired database, run r10:
+       +1.187 ns at 8.771 ns, +0.890 ns at 8.474 ns)
    * - R9
      - With ``A_CLK`` level with its drivers, short routes missed the macros'
        input hold of about 1 ns at the slow corner.
      - medium
      - Each ``A_CLK`` is scheduled ahead of the registers that drive its inputs.
      - hold on every macro input after routing, both modes and corners
-       (``make -C flow slack``, run r09: +0.050 ns worst, fast corner); lead
-       0.215 to 0.815 ns at the slow corner (``flow/measure.tcl``, run r09),
-       where ``u_spectra_a0`` misses the planned 0.3 ns
+       (``make -C flow slack``, run r10: +0.100 ns slow, +0.056 ns fast);
+       lead 0.466 to 0.698 ns at the slow corner (``flow/measure.tcl``, run
+       r10), inside the planned 0.3 to 0.9 ns
    * - R10
      - An asynchronous reset edge could land in the setup window of a crossing
        flop or a macro control flop.
@@ -104,7 +104,7 @@ Rows whose test or run does not exist yet are listed in ``signoff/pending``.
      - Every flop of a domain is reset by a synchronizer that synchronizes both
        assertion and release (row R15).
      - ``scripts/check_resets.py`` on the synthesized and the final netlist
-       (run r09: 6,307 flops, pass); ``test=coef`` and ``test=core_reset``
+       (run r10: 6,316 flops, pass); ``test=coef`` and ``test=core_reset``
    * - R11
      - A coefficient write accepted at the starting swap could be dropped after
        OKAY or land inside the block.
@@ -119,8 +119,8 @@ Rows whose test or run does not exist yet are listed in ``signoff/pending``.
      - The base database is timed against the ``eco118`` constraints for both
        clocks before the ECO starts.
      - ``make -C flow slack`` at 8.474 ns on the repaired base database (run
-       r09: ``core_clk`` setup +0.006 ns, ``axi_clk`` +3.446 ns, macro inputs
-       +0.507 ns, macro reads +0.740 ns; hold unchanged, +0.044 ns fast)
+       r10: ``core_clk`` setup +0.102 ns, ``axi_clk`` +3.018 ns, macro inputs
+       +0.890 ns, macro reads +0.607 ns; hold unchanged, +0.051 ns fast)
    * - R13
      - Correlation with the conjugate replica wraps the last 32 outputs of each
        inverse FFT, not the first 32, so discarding 0 to 31 sends 32 wrong

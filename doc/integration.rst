@@ -36,6 +36,26 @@ not to the block's registers.
 Both clocks carry 250 ps of setup and 50 ps of hold uncertainty in the block's
 constraints.
 
+The clock trees are the same in both revisions.
+At the block's clock ports the top sees these insertion delays to the
+registers (run r10, sign-off's parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow, mean (min to max)
+     - fast, mean (min to max)
+   * - ``core_clk``
+     - 3.095 ns (2.853 to 3.408)
+     - 1.398 ns (1.289 to 1.560)
+   * - ``axi_clk``
+     - 3.043 ns (3.027 to 3.058)
+     - 1.296 ns (1.285 to 1.309)
+
+Each macro's ``A_CLK`` leads the ``core_clk`` register mean by 0.466 to 0.698
+ns at the slow corner and 0.189 to 0.338 ns at the fast corner.
+
 Resets
 ------
 
@@ -121,12 +141,64 @@ The macros' array supply (``VDDARRAY!``) is joined to ``VDD`` inside the block.
 The static drop inside the block is held to 3% of the supply per rail at the
 power workload, which the top must allow for in its own budget.
 
+Revisions
+---------
+
+Two revisions of the block ship, and the chip top takes one of them.
+``eco118`` was made from the routed base database by timing ECO rounds, with
+no RTL change, so the two share their ports, pin shapes and order, outline,
+macro places, power grid and clock tree.
+They differ only in standard cells that the rounds resized, added or moved,
+and in the wires of the nets that the rounds routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - ``eco118``
+   * - ``core_clk``, ``axi_clk``
+     - 8.771 ns, 17.542 ns
+     - 8.474 ns, 16.948 ns
+   * - front end
+     - 900 kS/s
+     - 930 kS/s
+   * - sign-off configuration
+     - ``signoff/bfi.toml``
+     - ``signoff/bfi_eco118.toml``
+   * - database
+     - ``repaired``
+     - ``eco118``
+   * - views
+     - ``make views`` (build/views)
+     - ``make views-eco118`` (build/views-eco118)
+
+Each view folder holds the GDS, the LEF abstract, the netlist, Liberty, SPEF
+and SDC at the slow, typical and fast corners (each written in its own
+session), the scan chain order as traced in the database
+(``bfi_scan_chains.txt``), and for ``eco118`` the list of cells that the ECO
+changed against the base (``bfi_eco_changes.txt``).
+The LEF abstracts of the two revisions are the same, so a top floorplanned
+with one takes the other.
+
+Fill
+----
+
+The block carries no metal or active fill of its own, and its GDS does not
+meet the kit's density rules alone.
+The chip top must fill the block's area as part of its own fill, under the
+rules that the kit's density deck checks.
+The densities of the block's own shapes are given in the run record of the
+base.
+
 What the SoC provides
 ---------------------
 
 * ``axi_clk`` and ``core_clk`` from one source, phase aligned at the ports.
 * An element stream of at most one block (3,072 words) per 24,000 ``core_clk``
-  cycles at 114 MHz, in element order, with tags 0 to 15.
+  cycles, in element order, with tags 0 to 15: 900 kS/s at 114 MHz (base) or
+  930 kS/s at 118 MHz (``eco118``) keep within it.
+* Metal and active fill over the block (see Fill).
 * An AXI4-Lite master that loads the coefficient memory while ``CTRL.ENABLE`` is
   clear, and clears the status bits it reads.
 * ``scan_en`` and ``test_mode`` held low in functional use.

@@ -473,7 +473,7 @@ block sustains is 192 over the time of one block.
 The cycle count is the same in both revisions, since ``eco118`` changes no RTL;
 only the clock differs.
 The measured figure is the testbench's ``FIGURE block_cycles`` of
-``+test=workload`` (22,843 cycles in run r09; the model's schedule gives
+``+test=workload`` (22,843 cycles in runs r09 to r11; the model's schedule gives
 22,838); the bound is the specification's 24,000.
 
 .. list-table::
@@ -818,8 +818,8 @@ placement of the frozen RTL (run r06), at 52% utilization and about 3:1.
 The core height is 337 rows, and the width is the whole number of sites that
 gives at least the core area at that height.
 The outline stays frozen after the products were split into two 16 x 8
-parts (run r09): the final database holds 1.117 mm2 of standard cells, which
-is 53.9% of the core with the macros, within the 3 points that
+parts (run r09). The final base database of run r10 holds 1.107 mm2 of
+standard cells, which is 53.7% of the core with the macros, within the 3 points that
 ``flow/check_plan.tcl`` allows around 52%.
 Along the length, four macros of 784.48 um, the 120 um stream gap and two
 channels of 10.08 um leave about 268 um at each end of a row.

@@ -113,7 +113,29 @@ committed unchanged after those runs.
      - router 0; deck 0 (main rules)
      - 1.117
      - r09_split_products.rst
+   * - r10
+     - this record's commit, RTL 1184eee
+     - GDS, whole sign-off
+     - +0.468 (extracted)
+     - 0
+     - +0.051 (fast)
+     - 0
+     - router 0; deck 0 (main rules); extra rules in the record
+     - 1.107
+     - r10_correlated_estimate.rst
+   * - r11
+     - this record's commit, from the r10 database
+     - ``eco118``, whole sign-off at 8.474 ns
+     - +0.172 (extracted, 8.474 ns)
+     - 0
+     - +0.038 (fast)
+     - 0
+     - router 0; deck 0 (main rules)
+     - 1.107
+     - r11_eco118.rst
 
-``bfi_final.png`` is the routed layout of r09 (``make -C flow image-final``).
+``bfi_final.png`` is the routed layout of r10 (``make -C flow image-final``),
+and ``bfi_congestion.png`` its global-route congestion (``make -C flow
+congestion``).
 ``bfi_place.png`` is the picture of r05, written by ``make -C flow image``
 (``flow/lib/picture_dump.tcl`` and ``flow/lib/picture.py``).

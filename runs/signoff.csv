@@ -1,15 +1,30 @@
 name,figure,value
 bfi,bench_block_cycles,22843
-bfi,cell_area_um2,1.11723e+06
+bfi,cell_area_um2,1.10723e+06
 bfi,core_area_um2,4.85799e+06
 bfi,die_area_um2,4.97062e+06
 bfi,excepted_endpoints,12868
 bfi,exceptions,8
-bfi,hold_slack_ns,0.043609
+bfi,hold_slack_ns,0.051223
 bfi,max_delays_ns,15
 bfi,period_ns,8.771
-bfi,power_mw,77.6925
-bfi,setup_slack_ns,0.302695
+bfi,power_mw,77.5025
+bfi,setup_slack_ns,0.467949
 bfi,synth_cells,127298
 bfi,timed_endpoints,40737
-bfi,wire_length_um,4.65427e+06
+bfi,wire_length_um,4.60489e+06
+bfi-eco118,bench_block_cycles,22843
+bfi-eco118,cell_area_um2,1.10727e+06
+bfi-eco118,core_area_um2,4.85799e+06
+bfi-eco118,die_area_um2,4.97062e+06
+bfi-eco118,eco_cells,1
+bfi-eco118,excepted_endpoints,12868
+bfi-eco118,exceptions,8
+bfi-eco118,hold_slack_ns,0.037657
+bfi-eco118,max_delays_ns,15
+bfi-eco118,period_ns,8.474
+bfi-eco118,power_mw,80.228
+bfi-eco118,setup_slack_ns,0.17222
+bfi-eco118,synth_cells,127298
+bfi-eco118,timed_endpoints,40737
+bfi-eco118,wire_length_um,4.60401e+06
