@@ -396,8 +396,8 @@ one core, started at 04:06 after the GDS was held to the database:
   extra, LU.a (extra1)          LU.a                      0 markers     17 min
   extra, LU.d (extra2)          LU.d                      0 markers     15 min
   extra, LU.d1 (extra3)         LU.d1                     0 markers     13 min
-  extra, front end (extra0)     AFil.a to Cnt.j and more  not finished after 1 h 54 min (started 04:06, recorded 06:00)
-  extra, LU.c (extra4)          LU.c, LU.c1               not finished after 1 h 54 min (started 04:06, recorded 06:00)
+  extra, front end (extra0)     AFil.a to Cnt.j and more  not finished after 2 h 12 min (started 04:06, recorded 06:18)
+  extra, LU.c (extra4)          LU.c, LU.c1               not finished after 2 h 12 min (started 04:06, recorded 06:18)
   density                       AFil, GFil, M1-M5, TM1-2  115 markers   19 min
 
 The density deck measures the block's own shapes, with no fill:

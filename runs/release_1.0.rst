@@ -15,7 +15,7 @@ Sign-off
   signoff run signoff/bfi.toml --record           SIGNOFF PASS bfi: 29 passed (run r10)
   signoff run signoff/bfi.toml --release          SIGNOFF PASS bfi: 30 passed (run r10)
   signoff run signoff/bfi_eco118.toml --record    SIGNOFF PASS bfi-eco118: 30 passed (run r11)
-  signoff run signoff/bfi_eco118.toml --release   not ended when this record was written (started 05:54)
+  signoff run signoff/bfi_eco118.toml --release   SIGNOFF PASS bfi-eco118: 31 passed (run r11)
 
 A release of over 10,000 cells leaves out the kit's extra DRC rules; they
 ran on the base GDS apart (run r10 record, Decks on the final GDS).

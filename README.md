@@ -14,7 +14,7 @@ The base revision is **signed off at 114 MHz**: the whole `signoff run signoff/b
 Run r10 rebuilt the base from synthesis on with a wire estimate fitted to sign-off's extraction and a new clock tree stage: the routed base missed setup by 0.02 ns before its two repair rounds (0.74 ns on r09), and every macro's clock now leads its registers by 0.466 to 0.698 ns at the slow corner.
 `signoff run signoff/bfi.toml --release` on the same database also ended SIGNOFF PASS (30 checks; the kit's extra DRC rules are left out of a release of over 10,000 cells and were run apart, see below).
 
-The `eco118` revision is **signed off at 118 MHz**: the whole `signoff run signoff/bfi_eco118.toml --record` of run r11 ended SIGNOFF PASS (30 checks passed, `frozen` among them: logic, pins, pin order, outline and clock tree unchanged since the base database; rebuilt, levels, faults and record have nothing to judge). `signoff run signoff/bfi_eco118.toml --release` was started on the same database and had not ended when this was written (a first attempt was stopped by the machine's memory limit while another sign-off run shared it).
+The `eco118` revision is **signed off at 118 MHz**: the whole `signoff run signoff/bfi_eco118.toml --record` of run r11 ended SIGNOFF PASS (30 checks passed, `frozen` among them: logic, pins, pin order, outline and clock tree unchanged since the base database; rebuilt, levels, faults and record have nothing to judge). `signoff run signoff/bfi_eco118.toml --release` on the same database also ended SIGNOFF PASS (31 checks).
 The base database already met 8.474 ns (+0.102 ns at slow in the own slack script), so the two scripted ECO rounds found no setup or hold miss at the flow's margins; the second split one long net (one `sg13g2_buf_8`), and the antenna repair added four diodes.
 The ECO started from the final base database of run r10 (variant `repaired`), built with the flow of commit c2464c7; the base netlist is frozen from it.
 
@@ -34,7 +34,7 @@ RTL freeze: the RTL was frozen at commit d528ba5. One change followed, at 1184ee
 | shift mode (25 MHz) | 0 | setup +5.223 ns, hold +0.051 ns | setup +5.217 ns, hold +0.038 ns | `signoff` slack |
 | slew, capacitance, fanout, antenna | Liberty and SDC limits, kit rules | met at every corner | met at every corner | `signoff` electrical, antenna |
 | router DRC, kit DRC main rules, LVS | 0, 0, clean | 0, 0 markers, pass (macros black boxes) | 0, 0 markers, pass | `signoff` routing, drc, lvs |
-| kit's extra DRC rules and density rules | | back-end group, LU.a, LU.d and LU.d1: 0 markers; front-end group and LU.c/LU.c1 not finished (1 h 54 min, recorded as not finished); density rules fail without fill (Activ 29.6%, Metal1 to Metal5 11.5 to 25.8%, TopMetal1 5.7%) | not run | `signoff run signoff/bfi_decks.toml --only drc` |
+| kit's extra DRC rules and density rules | | back-end group, LU.a, LU.d and LU.d1: 0 markers; front-end group and LU.c/LU.c1 not finished (2 h 12 min, recorded as not finished); density rules fail without fill (Activ 29.6%, Metal1 to Metal5 11.5 to 25.8%, TopMetal1 5.7%) | not run | `signoff run signoff/bfi_decks.toml --only drc` |
 | final netlist against the RTL | every register and macro input | proved (6 of 6 items) | proved (6 of 6 items) | `signoff` rtl |
 | IR drop | at most 3% | 0.112% (1.35 mV), at 77.5 mW | 0.116% (1.39 mV), at 80.2 mW | `signoff` ir and power |
 | clock trees | own limits: spread 0.6 ns, `axi_clk` within 0.15 ns of `core_clk` | `core_clk` spread 0.556 ns slow; `axi_clk` -0.052 ns slow, -0.102 ns fast | `core_clk` spread 0.555 ns slow; `axi_clk` -0.044 ns slow, -0.100 ns fast | `flow/measure.tcl` |
@@ -76,7 +76,7 @@ Closed:
 - run records with worst paths, clock tree figures, the wire-estimate table and a global-route congestion picture (runs/bfi_congestion.png).
 
 Open:
-- the kit's extra DRC rules on the final base GDS: the front-end group and LU.c/LU.c1 had not finished after 1 h 54 min on one core each and are recorded as not finished (the other four groups and the main rules ended with no marker); the extra rules were not run on the eco118 GDS;
+- the kit's extra DRC rules on the final base GDS: the front-end group and LU.c/LU.c1 had not finished after 2 h 12 min on one core each and are recorded as not finished (the other four groups and the main rules ended with no marker); the extra rules were not run on the eco118 GDS;
 - the density rules fail on the block alone (no fill; the SoC top fills, doc/integration.rst, Fill);
 - `make signoff` was not run in one piece from a clean checkout; its time in the release record is the sum of the stages of runs r10 and r11, each run from committed files in the build folder;
 - the `core_clk` spread of 0.556 ns at slow was not brought down (within the plan's 0.6 ns; the causes are in runs/r10_correlated_estimate.rst, Clock trees).
@@ -84,6 +84,7 @@ Open:
 Known weaknesses:
 - The repair rounds on the routed database run the diode repair and a detailed route three times even when the router finds no antenna violation, since `repair_antennas` returned true in every pass of run r11; the result is clean, but each round spends about nine minutes on it.
 - The rounds count the cells that they add before routing; diodes that the antenna repair adds after routing (3 in the first `eco118` round, 1 in the second) are counted only by sign-off's `frozen` figures.
+- The base repair round (`flow/bfi/eco.tcl`) and the `eco118` round (`flow/bfi/eco118.tcl`) repeat the same net-pin bookkeeping and the same reroute, antenna and fill tail (about 25 lines). One shared file would serve both; moving the base's part changes the script of the frozen base's rounds, so it waits for a rebuild of the base.
 - The own slack script (`flow/slack.tcl`) reads 0.069 ns less `core_clk` setup at slow than sign-off on the base (+0.399 against +0.468 ns); the difference was not traced, and sign-off's figure is the one that counts.
 - Four mutants survive (10, 20, 28 and 106). A butterfly clock gate held open changes power only; the bench may not look inside the design, and the mutated netlist names the gated clock by a number. The other three change registers that already hold the mutant's value: `ok_q` is 0 whenever the fetch unit is idle (a proof on the module alone holds), the scheduler's member count is 0 through the range pass, and `start_inverse_q` is already clear at the first filter row. Proofs of the last two did not finish in 25 minutes.
 - The bench no longer judges `scan_out`, which the specification holds low only until scan insertion; on the final netlist it carries each chain's last flop.
