@@ -48,8 +48,8 @@ RTL freeze: the RTL was frozen at commit d528ba5. One change followed, at 1184ee
 | reset structure, scan shift | own checks | pass (6,316 flops), all 8 chains | pass (6,316 flops), all 8 chains | `scripts/check_resets.py`, tests/scan |
 
 Each figure names its source; `signoff` rows come from the whole `signoff run --record` of each revision (runs/signoff.csv), the own checks from the same databases with sign-off's parasitics.
-Run r10 is the rebuild of the base from synthesis on, with the flow and constraints of the commit that records it (runs/r10_correlated_estimate.rst); its final database (variant `repaired`) is the start of `eco118`.
-Run r11 is the `eco118` rounds on that database (runs/r11_eco118.rst).
+Run r10 is the rebuild of the base from synthesis on, with the flow and constraints of commit c2464c7 (runs/r10_correlated_estimate.rst); its final database (variant `repaired`) is the start of `eco118`.
+Run r11 is the `eco118` rounds on that database, with the flow of the same commit and the sign-off configuration of 1d889c0 (runs/r11_eco118.rst).
 Both runs used eight threads in the flow.
 
 ## Sample rate
@@ -70,7 +70,7 @@ Closed:
 - outline derived from the measured cell area and frozen (doc/plan.rst, run r06), with the locked die-area goal;
 - flow to GDS with restartable stages that rerun on a change of their inputs' content (`make -C flow place dplace cts grt route final gds eco1 repaired eco118_1 eco118`): a wire estimate fitted layer by layer to sign-off's extraction (`flow/lib/rc_correlate.py`, `flow/bfi/setRC.tcl`), register trees with each `A_CLK` hung on a chosen tree net with up to three delay cells, `axi_clk` balanced to `core_clk` with delay cells, a repair after global routing, and scripted repair rounds on the routed database with sign-off's parasitics;
 - whole sign-off of both revisions, and `--release` of each (see the status);
-- own checks on both final databases: reset structure, scan shift through all 8 chains, clock measurements with every macro's lead, slack per clock at 8.771 and 8.474 ns, and for `eco118` the frozen macros and grid (`flow/check_frozen.tcl`); each is seen to fail on a bad input;
+- own checks on both final databases: reset structure, scan shift through all 8 chains, clock measurements with every macro's lead, slack per clock at 8.771 and 8.474 ns, and for `eco118` the frozen macros and grid (`flow/check_frozen.tcl`); the reset, scan, clock and frozen checks are each seen to fail on a bad input;
 - views of both revisions (`make views`, `make views-eco118`), one openroad session a corner, with the scan chain order and, for `eco118`, the list of cells that the ECO changed;
 - measured size by unit against the planned 31,000 instances (doc/plan.rst, Size);
 - run records with worst paths, clock tree figures, the wire-estimate table and a global-route congestion picture (runs/bfi_congestion.png).
