@@ -59,7 +59,7 @@ early: place
 	$(SIGNOFF) --early $(PLACED) -j $(THREADS) --out build/signoff-early
 
 flow-checks: place
-	$(MAKE) -C flow THREADS=$(THREADS) check check-bad
+	$(MAKE) -C flow THREADS=$(THREADS) check check-bad leaf-compare-bad
 
 # shift through every chain of the placed netlist
 scan-shift scan-shift-bad: place

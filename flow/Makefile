@@ -270,6 +270,7 @@ clean:
 	rm -rf $(WORK)
 
 include views.mk
+include tree_trial.mk
 include frozen.mk
 include paths.mk
 include congestion.mk

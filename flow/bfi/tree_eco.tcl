@@ -1,0 +1,186 @@
+# Clock tree trial on a copy of a routed database: where a tree buffer drives
+# loads far from it, a copy of it is placed among those loads, driven from
+# the same net, and takes them over; the nets that changed are routed again.
+#
+# In the routed base of run r10 the register tree net
+# clknet_7_45_0_core_clk_regs drives two leaf buffers 460 and 481 um away
+# (0.21 pF routed, 0.10 pF in the placement estimate), whose inputs then see
+# a slew of 0.186 ns; their registers are the latest of core_clk by 0.08 ns
+# and set its spread. A copy of the driver near them keeps their depth and
+# gives them a short net. This is a trial for the next build of the base:
+# the base's netlist is frozen, so the script writes its own flow variant.
+#
+# ECO_SOURCE names the variant read, ECO_PARASITICS the folder of sign-off's
+# extraction of it. TREE_FAR_UM (300) is the driver-to-load distance that
+# counts as far; far loads within TREE_GROUP_UM (150) of each other share
+# one copy.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../$::env(ECO_SOURCE)/6_final.odb ../$::env(ECO_SOURCE)/6_final.sdc
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
+source [file join $::env(DESIGN_DIR) .. lib clocks.tcl]
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+set far [setting TREE_FAR_UM 300]
+set group_um [setting TREE_GROUP_UM 150]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set fanout_limit 8
+
+proc spread {} {
+  lassign [::bfi_clocks::stats [::bfi_clocks::registers core_clk slow]] n lo mean hi
+  return [format "min %.3f mean %.3f max %.3f spread %.3f ns" $lo $mean $hi [expr {$hi - $lo}]]
+}
+puts "tree_eco: core_clk registers before: [spread]"
+report_worst_slack -max
+report_worst_slack -min
+
+proc tree_buffer {inst} {
+  set name [$inst getName]
+  return [expr {[string match clkbuf_*_core_clk_regs $name] || [string match clkload* $name]}]
+}
+proc manhattan {a b} {
+  lassign [$a getAvgXY] found ax ay
+  lassign [$b getAvgXY] found bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# register tree nets with tree loads far from their driver, in groups
+set plans {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  foreach it [$net getITerms] {
+    if {[$it isOutputSignal]} { set driver $it } else { lappend loads $it }
+  }
+  if {$driver eq "" || ![tree_buffer [$driver getInst]]} continue
+  set far_loads {}
+  foreach it $loads {
+    # dummy loads (clkload*) stay where the tree builder put them
+    if {[string match clkbuf_* [[$it getInst] getName]] && [manhattan $driver $it] > $far} { lappend far_loads $it }
+  }
+  if {![llength $far_loads]} continue
+  if {[llength $far_loads] == [llength $loads]} {
+    puts "tree_eco: every load of [$net getName] is far from its driver; left as it is"
+    continue
+  }
+  while {[llength $far_loads]} {
+    set seed [lindex $far_loads 0]
+    set group {}
+    set rest {}
+    foreach it $far_loads {
+      if {[manhattan $seed $it] <= $group_um} { lappend group $it } else { lappend rest $it }
+    }
+    lappend plans [list $net $driver $group]
+    set far_loads $rest
+  }
+}
+
+# The kit's fill cells are plain CORE cells, which remove_fillers leaves.
+set fill 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    odb::dbInst_destroy $inst
+    incr fill
+  }
+}
+puts "tree_eco: $fill fill cells taken out"
+
+# Every placed cell is locked, so that only the copies move into legal places.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
+  }
+}
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# a copy of the driver at the middle of each group, on the driver's input net
+set copies {}
+set touched {}
+set index 0
+foreach plan $plans {
+  lassign $plan net driver group
+  set source [$driver getInst]
+  set input ""
+  foreach it [$source getITerms] {
+    if {[$it isInputSignal]} { set input $it }
+  }
+  set input_net [$input getNet]
+  set input_loads 0
+  foreach it [$input_net getITerms] {
+    if {![$it isOutputSignal]} { incr input_loads }
+  }
+  if {$input_loads >= $fanout_limit} {
+    puts "tree_eco: [$input_net getName] has $input_loads loads; [$source getName] is not copied"
+    continue
+  }
+  set sx 0
+  set sy 0
+  set names {}
+  foreach it $group {
+    lassign [$it getAvgXY] found x y
+    incr sx $x
+    incr sy $y
+    lappend names [[$it getInst] getName]
+  }
+  set x [expr {$sx / [llength $group]}]
+  set y [expr {$sy / [llength $group]}]
+  set copy [odb::dbInst_create $block [$source getMaster] "tree_copy_${index}_core_clk_regs"]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block "tree_copy_net_${index}_core_clk_regs"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm [[$input getMTerm] getName]] connect $input_net
+  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+  foreach it $group {
+    $it disconnect
+    $it connect $copy_net
+  }
+  puts [format "tree_eco: %s copied at (%.0f, %.0f) um for %s" [$source getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $names]
+  lappend copies [$copy getName]
+  foreach name [list [$net getName] [$input_net getName]] {
+    if {$name ni $touched} { lappend touched $name }
+  }
+  incr index
+}
+puts "tree_eco: [llength $copies] tree buffers copied"
+
+detailed_placement
+foreach name $locked { [$block findInst $name] setPlacementStatus PLACED }
+check_placement
+foreach name $touched {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "tree_eco: [llength $touched] nets to route again besides the copies' own"
+global_route -end_incremental
+if {[llength $copies]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_tree_eco_drc.rpt -verbose 1
+  set violations [check_antennas]
+  puts "tree_eco: check_antennas returned '$violations'"
+  if {[repair_antennas]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_tree_eco_drc.rpt -verbose 1
+    check_antennas
+  }
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+estimate_parasitics -global_routing
+puts "tree_eco: after, with estimated parasitics on the new wires"
+report_worst_slack -max
+report_worst_slack -min
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
