@@ -145,6 +145,32 @@ signoff-eco118:
 signoff-eco118-run:
 	$(SIGNOFF_ECO118) --record -j $(SIGNOFF_THREADS) --out build/signoff-eco118
 
+# Whether two build folders hold the same layouts: each variant's final
+# database byte for byte and its GDS record for record, dates aside. OTHER
+# names the other build folder, such as that of a clean checkout's
+# 'make signoff'.
+OTHER ?=
+SAME_VARIANTS = base eco1 repaired eco118_1 eco118
+.PHONY: same-build gds-same-bad
+same-build:
+	@test -n "$(OTHER)" || { echo "same-build: OTHER is not set"; exit 1; }
+	@status=0; for v in $(SAME_VARIANTS); do \
+	  a=build/flow/results/ihp-sg13g2/bfi/$$v; b=$(OTHER)/flow/results/ihp-sg13g2/bfi/$$v; \
+	  if cmp -s $$a/6_final.odb $$b/6_final.odb; then echo "same-build: $$v 6_final.odb equal"; \
+	  else echo "same-build: FAIL $$v 6_final.odb differs or is missing"; status=1; fi; \
+	  out=`python3 scripts/gds_same.py $$a/6_final.gds $$b/6_final.gds`; rc=$$?; echo "$$v $$out"; \
+	  test $$rc -eq 0 || status=1; \
+	done; exit $$status
+
+# one changed coordinate in a copy of the final GDS, which must fail
+gds-same-bad:
+	mkdir -p build/gds-same-bad
+	python3 tests/cases/gds_flip.py $(FINAL)/6_final.gds build/gds-same-bad/flipped.gds
+	python3 scripts/gds_same.py $(FINAL)/6_final.gds $(FINAL)/6_final.gds
+	! python3 scripts/gds_same.py $(FINAL)/6_final.gds build/gds-same-bad/flipped.gds > build/gds-same-bad/log
+	cat build/gds-same-bad/log
+	grep -q 'gds_same: FAIL record' build/gds-same-bad/log
+
 # hand-off views of each revision
 views:
 	$(MAKE) -C flow THREADS=$(THREADS) views

@@ -79,13 +79,13 @@ Open:
 - the kit's extra DRC rules on the final base GDS: the front-end group and LU.c/LU.c1 had not finished after 2 h 12 min on one core each and are recorded as not finished (the other four groups and the main rules ended with no marker); the extra rules were not run on the eco118 GDS;
 - the density rules fail on the block alone (no fill; the SoC top fills, doc/integration.rst, Fill);
 - `make signoff` was not run in one piece from a clean checkout; its time in the release record is the sum of the stages of runs r10 and r11, each run from committed files in the build folder;
-- the `core_clk` spread of 0.556 ns at slow was not brought down (within the plan's 0.6 ns; the causes are in runs/r10_correlated_estimate.rst, Clock trees).
+- the `core_clk` spread of 0.556 ns at slow (0.555 ns in `eco118`) was not brought down in either signed-off revision; it is within the plan's 0.6 ns. Run r12 (runs/r12_tree_trials.rst) traced it to the tree builder's last H-tree level, which left the input writer's two leaf buffers 460 and 481 um from their driver (0.21 pF routed, 0.10 pF estimated; 0.186 ns of slew at their inputs). On a copy of the routed base, copies of the driver placed beside far tree loads took the spread to 0.471 ns and the writer's port skew from 0.298 to 0.217 ns, with setup and hold within 0.007 ns of the base's; two trials of the tree builder's settings made it worse at the tree stage (0.423 and 0.418 ns against 0.362). The fix is not carried into the frozen base or into `eco118`, whose clock tree is kept; at the next build of the base it goes into the tree stage.
 
 Known weaknesses:
-- The repair rounds on the routed database run the diode repair and a detailed route three times even when the router finds no antenna violation, since `repair_antennas` returned true in every pass of run r11; the result is clean, but each round spends about nine minutes on it.
+- The repair rounds on the routed database run the diode repair and a detailed route three times even when the router finds no antenna violation, since `repair_antennas` returned true in every pass of run r11; the result is clean, but each round spends about nine minutes on it. `check_antennas` returns the number of violations (run r12), so the loop can stop on that; the change waits for the next build of the base, since it changes the rounds' scripts.
 - The rounds count the cells that they add before routing; diodes that the antenna repair adds after routing (3 in the first `eco118` round, 1 in the second) are counted only by sign-off's `frozen` figures.
-- The base repair round (`flow/bfi/eco.tcl`) and the `eco118` round (`flow/bfi/eco118.tcl`) repeat the same net-pin bookkeeping and the same reroute, antenna and fill tail (about 25 lines). One shared file would serve both; moving the base's part changes the script of the frozen base's rounds, so it waits for a rebuild of the base.
-- The own slack script (`flow/slack.tcl`) reads 0.069 ns less `core_clk` setup at slow than sign-off on the base (+0.399 against +0.468 ns); the difference was not traced, and sign-off's figure is the one that counts.
+- The base repair round (`flow/bfi/eco.tcl`) and the `eco118` round (`flow/bfi/eco118.tcl`) repeat the same net-pin bookkeeping and the same reroute, antenna and fill tail (about 25 lines). One shared file would serve both; moving the base's part changes the script of the frozen base's rounds, so it waits for a rebuild of the base. The clock tree trial script (`flow/bfi/tree_eco.tcl`) repeats the rounds' fill removal and locking (19 lines) and would use the same file.
+- The own slack script (`flow/slack.tcl`) reads 0.069 ns less `core_clk` setup at slow than sign-off on the base (+0.399 against +0.468 ns). On the database and extraction of run r10, its worst path is from the input `beam_ready`, whose input delay is referenced to a tree pin at the registers' mean arrival, and plain OpenSTA gives that path no reconvergence credit between the reference pin and the capturing register (0.000 in its report); register to register it reads +0.47 ns, as sign-off does on the same path. Sign-off's figure is the one that counts.
 - Four mutants survive (10, 20, 28 and 106). A butterfly clock gate held open changes power only; the bench may not look inside the design, and the mutated netlist names the gated clock by a number. The other three change registers that already hold the mutant's value: `ok_q` is 0 whenever the fetch unit is idle (a proof on the module alone holds), the scheduler's member count is 0 through the range pass, and `start_inverse_q` is already clear at the first filter row. Proofs of the last two did not finish in 25 minutes.
 - The bench no longer judges `scan_out`, which the specification holds low only until scan insertion; on the final netlist it carries each chain's last flop.
 - The butterfly and the matched filter each carry their own copy of the arithmetic functions (saturation, level, and the 16 x 8 product split); a shared package would hold them once. Moving them changes the RTL, which is frozen.
