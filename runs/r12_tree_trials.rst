@@ -42,9 +42,12 @@ registers are therefore 0.08 ns later than any other, and the spread is
 0.475 ns without those two leaves.
 
 The tree builder does this across the die: in the last level of its H-tree
-18 leaf buffers sit 300 to 526 um from their drivers (the list is in the
-log of trial c). Most are not late enough to set the spread, since the
-estimate already counts part of their wire.
+19 leaf buffers of the free register tree sit 300 to 526 um from their
+drivers (the list is in the log of trial c), and ``make -C flow
+tree-report`` now counts 25 tree cells over 300 um from their driver in
+all, the macro clock cells aside (27 and 16 in trials a and b). Most are not
+late enough to set the spread, since the estimate already counts part of
+their wire.
 
 Trials
 ------
@@ -73,8 +76,10 @@ Trial c (``flow/bfi/tree_eco.tcl`` on a copy of the final base, variant
 300 um from its driver, a copy of the driver is placed at the middle of the
 far loads (those within 150 um of each other share one), driven from the
 same net, and takes them over; only the copies move, and the changed nets
-are routed again. Ten copies were made (the writer's pair among them); one
-net whose loads were all far was left as it was. The round took 15 minutes
+are routed again. Ten copies were made for 15 leaf buffers (the writer's pair
+among them); one net whose four loads were all far was left as it was, and
+the gated trees' cells were not looked at. The copies' own inputs are now
+the far ones (20 tree cells over 300 um). The round took 15 minutes
 at four threads, with 0 router violations and 0 antenna violations after
 it. ``signoff run signoff/bfi.toml --only parasitics,slack,clocks,electrical
 -D variant=tree_eco``: all four checks pass.

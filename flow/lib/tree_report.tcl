@@ -193,6 +193,32 @@ foreach clock {core_clk axi_clk} {
   puts [format "%s a tree of fanout %d needs at least %d levels for %d sinks" \
     $clock $fanout_limit $least_depth [expr {[dict size $sinks] + [dict size $macros]}]]
 
+  # Tree cells far from the cell that drives them: the placement estimate
+  # sees such a net at about half its routed capacitance (run r12). The
+  # macro clock buffers and delay cells (macro_clk*) hang off a tree net
+  # chosen by its arrival and are left out.
+  set far_limit 300
+  set far 0
+  set farthest 0.0
+  set farthest_name ""
+  dict for {name cell} $cells {
+    lassign $cell input output parent
+    if {$parent eq "" || ![dict exists $cells $parent] || [string match macro_clk* $name]} continue
+    set driver [lindex [dict get $cells $parent] 1]
+    lassign [$input getAvgXY] found ix iy
+    if {!$found} { lassign [[$input getInst] getLocation] ix iy }
+    lassign [$driver getAvgXY] found dx dy
+    if {!$found} { lassign [[$driver getInst] getLocation] dx dy }
+    set distance [expr {(abs($ix - $dx) + abs($iy - $dy)) / double($::dbu)}]
+    if {$distance > $far_limit} { incr far }
+    if {$distance > $farthest} {
+      set farthest $distance
+      set farthest_name $name
+    }
+  }
+  puts [format "%s tree cells over %d um from their driver, macro clock cells aside: %d; farthest %s at %.0f um" \
+    $clock $far_limit $far $farthest_name $farthest]
+
   # stages
   # A stage is a cell and the wire into it, from the output of the cell or
   # port that drives it. A cell with a single tree load is a wire repeater or

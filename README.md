@@ -74,11 +74,11 @@ Closed:
 - views of both revisions (`make views`, `make views-eco118`), one openroad session a corner, with the scan chain order and, for `eco118`, the list of cells that the ECO changed;
 - measured size by unit against the planned 31,000 instances (doc/plan.rst, Size);
 - run records with worst paths, clock tree figures, the wire-estimate table and a global-route congestion picture (runs/bfi_congestion.png).
+- `make signoff` from a clean checkout (run r14, runs/r14_clean_build.rst): exit status 0 in 3 h 5 min on this machine's 15 cores, both whole sign-off runs SIGNOFF PASS with the figures of runs r10 and r11, and every stage's final database the same file as the signed-off one (`make same-build`; GDS equal record for record, dates aside).
 
 Open:
 - the kit's extra DRC rules on the final base GDS: the front-end group and LU.c/LU.c1 had not finished after 2 h 12 min on one core each and are recorded as not finished (the other four groups and the main rules ended with no marker); the extra rules were not run on the eco118 GDS;
 - the density rules fail on the block alone (no fill; the SoC top fills, doc/integration.rst, Fill);
-- `make signoff` was not run in one piece from a clean checkout; its time in the release record is the sum of the stages of runs r10 and r11, each run from committed files in the build folder;
 - the `core_clk` spread of 0.556 ns at slow (0.555 ns in `eco118`) was not brought down in either signed-off revision; it is within the plan's 0.6 ns. Run r12 (runs/r12_tree_trials.rst) traced it to the tree builder's last H-tree level, which left the input writer's two leaf buffers 460 and 481 um from their driver (0.21 pF routed, 0.10 pF estimated; 0.186 ns of slew at their inputs). On a copy of the routed base, copies of the driver placed beside far tree loads took the spread to 0.471 ns and the writer's port skew from 0.298 to 0.217 ns, with setup and hold within 0.007 ns of the base's; two trials of the tree builder's settings made it worse at the tree stage (0.423 and 0.418 ns against 0.362). The fix is not carried into the frozen base or into `eco118`, whose clock tree is kept; at the next build of the base it goes into the tree stage.
 
 Known weaknesses:
@@ -102,6 +102,7 @@ make -C flow place       # synthesis, floorplan and global placement into build/
 make -C flow check       # post-placement checks of constraints, macros, supplies, floorplan and scan plan
 make signoff             # both revisions from a clean checkout: the base to GDS, its repair rounds and whole sign-off, then the eco118 rounds and theirs, with the own checks of each
 make views               # hand-off views of the base; make views-eco118 for eco118
+make same-build OTHER=DIR   # whether another build folder holds the same final databases and GDS (dates aside)
 make -C flow paths       # worst-path excerpts of the final base with sign-off's parasitics
 signoff run signoff/bfi_decks.toml --only drc   # the kit's extra DRC rules and density rules on the base GDS
 python3 model/schedule.py
