@@ -400,6 +400,9 @@ one core, started at 04:06 after the GDS was held to the database:
   extra, LU.c (extra4)          LU.c, LU.c1               not finished after 2 h 12 min (started 04:06, recorded 06:18)
   density                       AFil, GFil, M1-M5, TM1-2  115 markers   19 min
 
+Run r13 (runs/r13_decks.rst) ran every group again on this GDS and on
+``eco118``'s, to the end where it could; its record gives each group's result.
+
 The density deck measures the block's own shapes, with no fill:
 
 ::

@@ -1,5 +1,5 @@
 Run r14: ``make signoff`` from a clean checkout
-=============================================
+===============================================
 
 Purpose: show that both signed-off revisions rebuild from the committed
 files alone, in one command, and give the same layouts and figures.
@@ -57,3 +57,25 @@ folder of runs r10 and r11:
 Every stage's final database is the same file, byte for byte, as the one
 that was signed off; the GDS streams differ only in the dates that they
 carry. The flow repeats exactly at eight threads.
+
+Hand-off views
+--------------
+
+``make views`` and ``make views-eco118`` in the clone after ``make
+signoff`` (four threads, 09:46 to 09:51), against the checksums in the
+release 1.0 record:
+
+::
+
+  both revisions   bfi.lef, bfi.v, bfi_slow.lib, bfi_typ.lib, bfi_slow.sdc,
+                   bfi_scan_chains.txt (and bfi_eco_changes.txt)       same checksum
+  eco118           bfi_fast.lib                                        same checksum
+  base             bfi_fast.lib                                        the two setup arcs of core_rst_n
+                                                                       (to core_clk and to axi_clk) in
+                                                                       the other order; same lines
+  both revisions   bfi_slow/typ/fast.spef                              equal but for the *DATE line
+  both revisions   bfi.gds                                             equal record for record, dates aside
+
+The order of the two arcs of ``core_rst_n``, an input that reaches both
+clock domains, is not fixed from one write of the timing model to the next;
+a consumer that compares the view's text has to allow for it.

@@ -133,6 +133,36 @@ committed unchanged after those runs.
      - router 0; deck 0 (main rules)
      - 1.107
      - r11_eco118.rst
+   * - r12
+     - d63ab78, from the r10 placement and database
+     - clock tree trials in variants of their own
+     - +0.474 (trial c, extracted)
+     - 0
+     - +0.044 (fast, trial c)
+     - not run
+     - router 0 (trial c)
+     - 1.107
+     - r12_tree_trials.rst
+   * - r13
+     - the GDS of r10 and r11
+     - the kit's extra DRC rules and density rules
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 markers but LU.c (see record); density fails without fill
+     - not read
+     - r13_decks.rst
+   * - r14
+     - 1c8e242, clean checkout
+     - ``make signoff``, both revisions
+     - +0.468 and +0.172 (as r10 and r11)
+     - 0
+     - +0.051 and +0.038 (fast)
+     - 0
+     - as r10 and r11
+     - 1.107
+     - r14_clean_build.rst
 
 ``bfi_final.png`` is the routed layout of r10 (``make -C flow image-final``),
 and ``bfi_congestion.png`` its global-route congestion (``make -C flow
