@@ -27,7 +27,7 @@ test:
 
 functional: model-test vectors-check unit fourstate fourstate-bad bench mutants
 
-physical: place early flow-checks reset-check scan-shift scan-shift-bad
+physical: place early flow-checks reset-check scan-shift scan-shift-bad lyrdb-count-bad
 
 # reference model and its vectors
 model-test:
@@ -170,6 +170,30 @@ gds-same-bad:
 	! python3 scripts/gds_same.py $(FINAL)/6_final.gds build/gds-same-bad/flipped.gds > build/gds-same-bad/log
 	cat build/gds-same-bad/log
 	grep -q 'gds_same: FAIL record' build/gds-same-bad/log
+
+# The kit's antenna deck on the final GDS of a variant (repaired, the base, by
+# default; eco118 for the other revision), apart from sign-off, whose antenna
+# check reads the routed database. Two threads; over half an hour.
+ANTENNA_VARIANT ?= repaired
+ANTENNA_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_OUT = build/antenna-deck-$(ANTENNA_VARIANT)
+.PHONY: antenna-deck lyrdb-count-bad
+antenna-deck:
+	test -s build/flow/results/ihp-sg13g2/bfi/$(ANTENNA_VARIANT)/6_final.gds
+	rm -rf $(ANTENNA_OUT) && mkdir -p $(ANTENNA_OUT)
+	klayout -b -r $(ANTENNA_DECK) -rd input=build/flow/results/ihp-sg13g2/bfi/$(ANTENNA_VARIANT)/6_final.gds \
+	  -rd topcell=bfi -rd report=$(ANTENNA_OUT)/antenna.lyrdb -rd threads=2 -rd log=$(ANTENNA_OUT)/antenna.log \
+	  > $(ANTENNA_OUT)/klayout.log 2>&1
+	python3 scripts/lyrdb_count.py $(ANTENNA_OUT)/antenna.lyrdb
+
+# a report with one marker and a missing report, on each of which the count must fail
+lyrdb-count-bad:
+	mkdir -p build/lyrdb-count-bad
+	! python3 scripts/lyrdb_count.py tests/cases/one_marker.lyrdb > build/lyrdb-count-bad/one.log
+	grep -q '^ANT.a: 1$$' build/lyrdb-count-bad/one.log
+	grep -q '^lyrdb_count: FAIL$$' build/lyrdb-count-bad/one.log
+	! python3 scripts/lyrdb_count.py build/lyrdb-count-bad/missing.lyrdb > build/lyrdb-count-bad/missing.log
+	grep -q 'cannot be read' build/lyrdb-count-bad/missing.log
 
 # hand-off views of each revision
 views:
