@@ -7,7 +7,8 @@ fixes for it. The base's netlist is frozen from run r10 and the ``eco118``
 revision is built on it, so every trial runs in a flow variant of its own
 and nothing here changes either signed-off database.
 
-Flow: commit of this record, four threads. Trials a and b rebuild the tree
+Flow: trials a to c with commit d63ab78 at four threads; trial c2 with the
+commit that adds its section, at eight threads. Trials a and b rebuild the tree
 stage from the base's placement (``make -C flow tree-trial TRIAL=NAME``, with
 ``flow/bfi/trial_NAME.mk``); trial c works on a copy of the final routed base
 (``make -C flow tree-eco``, ``flow/bfi/tree_eco.tcl``). Spreads are the
@@ -99,6 +100,56 @@ also drive a copy came 0.055 ns later (3.31 ns), and the copied writer pair
 (3.329 ns) is still the latest, since its copy takes its input from a net
 that now reaches 430 um further.
 
+Trial c2: the copy step in the tree stage
+-----------------------------------------
+
+Trial c2 (``flow/bfi/trial_tree_c2.mk``, variant ``tree_c2``, eight threads)
+runs the copy step of trial c as the tree stage's ``POST_CTS_TCL``
+(``flow/bfi/tree_copy_cts.tcl``), on the base's placement, before any wire is
+routed; only the copies move into legal places. The planning and copying
+procedures moved to ``flow/lib/tree_copy.tcl``, which both steps now source
+(trial c ran the same procedures inline in ``flow/bfi/tree_eco.tcl`` of
+commit d63ab78; the factored script has not been run on the routed base
+again). The stage copied ten drivers for 15 leaf buffers, the same ten as
+trial c, and left the one net whose loads are all far as it was. The trial
+then ran the base's global routing with its repair and detailed routing
+(``make -C flow tree-trial-grt tree-trial-route TRIAL=tree_c2``): no
+overflow, 0 router violations, 0 antenna violations, detailed routing 21 min.
+It had none of the base's repair rounds on the routed database, so it is
+compared with the routed base before those rounds.
+
+::
+
+  make -C flow tree-trial TRIAL=tree_c2
+  make -C flow tree-trial-grt tree-trial-route TRIAL=tree_c2
+  signoff run signoff/bfi.toml --only parasitics,slack,clocks,electrical -D variant=tree_c2 -j 4 --out build/signoff-tree_c2
+  make -C flow tree-report TREE_DESIGN=../build/flow/results/ihp-sg13g2/bfi/tree_c2/6_final.odb \
+    TREE_SPEF=../build/signoff-tree_c2/parasitics/slow_1p08V_125C.spef
+
+::
+
+                                           base (r10)         trial c2
+                                           before the rounds
+  core_clk spread, tree stage (estimate)   0.362              0.358 ns
+  core_clk spread, routed (sign-off SPEF)  0.558              0.504 ns
+  core_clk register arrival, routed        2.847 to 3.404     2.859 to 3.363 ns
+  tree cells over 300 um from driver       25                 20
+  setup, func, slow                        -0.02              +0.093 ns
+  hold, func, fast                         -0.05              -0.019 ns
+
+The routed spread fell by 0.054 ns, less than trial c's 0.085 ns. The latest
+registers are again the input writer's, behind ``clkbuf_leaf_441``, now
+driven by the copy ``tree_copy_7_core_clk_regs``, which sits 527 um from the
+buffer that drives it: its stage costs 0.294 ns (0.098 ns in the wire)
+against 0.12 ns for a typical stage. The copy moves the long wire one level
+up the tree, but does not shorten it, and the estimate still sees that net
+at about half its routed capacitance, so the tree builder's balance does
+not allow for it. The slack and electrical checks fail on this trial as
+they did on the routed base before its repair rounds (one scan input hold
+path at fast, 22 slew and 2 capacitance pins at slow); the clocks and
+parasitics checks pass. A second pass on the nets that feed the copies
+would move the same wire one more level up, so it was not run.
+
 Result
 ------
 
@@ -114,9 +165,12 @@ Trial c is not carried into either signed-off revision: the base's netlist
 is frozen from run r10, ``eco118`` keeps its clock tree, and the change
 would mean signing both off again, with the extra DRC rules on both GDS. The
 spread of both revisions stays 0.556 and 0.555 ns (the plan's limit is
-0.6 ns). At the next build of the base, the copy step belongs in the tree
-stage (``flow/bfi/cts_schedule.tcl``), where it costs no reroute, followed
-by a second pass on the nets that feed the copies.
+0.6 ns). Trial c2 showed that the copy step in the tree stage gains less
+(0.504 ns routed): a copy only moves the long wire up a level. What would
+shorten it is a tree whose last H-tree level has no branch 460 um long,
+that is clusters placed with the writer's registers where they are, or a
+branch taken from an earlier level to make up for the wire; neither is a
+setting of the tree builder, and neither was tried.
 
 Also seen here: ``check_antennas`` returns the number of violations (0
 after the trial's reroute), so the repair rounds can stop their antenna

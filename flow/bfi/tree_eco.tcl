@@ -29,8 +29,6 @@ set far [setting TREE_FAR_UM 300]
 set group_um [setting TREE_GROUP_UM 150]
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set fanout_limit 8
 
 proc spread {} {
   lassign [::bfi_clocks::stats [::bfi_clocks::registers core_clk slow]] n lo mean hi
@@ -40,47 +38,8 @@ puts "tree_eco: core_clk registers before: [spread]"
 report_worst_slack -max
 report_worst_slack -min
 
-proc tree_buffer {inst} {
-  set name [$inst getName]
-  return [expr {[string match clkbuf_*_core_clk_regs $name] || [string match clkload* $name]}]
-}
-proc manhattan {a b} {
-  lassign [$a getAvgXY] found ax ay
-  lassign [$b getAvgXY] found bx by
-  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-
-# register tree nets with tree loads far from their driver, in groups
-set plans {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set loads {}
-  foreach it [$net getITerms] {
-    if {[$it isOutputSignal]} { set driver $it } else { lappend loads $it }
-  }
-  if {$driver eq "" || ![tree_buffer [$driver getInst]]} continue
-  set far_loads {}
-  foreach it $loads {
-    # dummy loads (clkload*) stay where the tree builder put them
-    if {[string match clkbuf_* [[$it getInst] getName]] && [manhattan $driver $it] > $far} { lappend far_loads $it }
-  }
-  if {![llength $far_loads]} continue
-  if {[llength $far_loads] == [llength $loads]} {
-    puts "tree_eco: every load of [$net getName] is far from its driver; left as it is"
-    continue
-  }
-  while {[llength $far_loads]} {
-    set seed [lindex $far_loads 0]
-    set group {}
-    set rest {}
-    foreach it $far_loads {
-      if {[manhattan $seed $it] <= $group_um} { lappend group $it } else { lappend rest $it }
-    }
-    lappend plans [list $net $driver $group]
-    set far_loads $rest
-  }
-}
+source [file join $::env(DESIGN_DIR) .. lib tree_copy.tcl]
+set plans [::tree_copy::plan $far $group_um]
 
 # The kit's fill cells are plain CORE cells, which remove_fillers leaves.
 set fill 0
@@ -103,57 +62,7 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# a copy of the driver at the middle of each group, on the driver's input net
-set copies {}
-set touched {}
-set index 0
-foreach plan $plans {
-  lassign $plan net driver group
-  set source [$driver getInst]
-  set input ""
-  foreach it [$source getITerms] {
-    if {[$it isInputSignal]} { set input $it }
-  }
-  set input_net [$input getNet]
-  set input_loads 0
-  foreach it [$input_net getITerms] {
-    if {![$it isOutputSignal]} { incr input_loads }
-  }
-  if {$input_loads >= $fanout_limit} {
-    puts "tree_eco: [$input_net getName] has $input_loads loads; [$source getName] is not copied"
-    continue
-  }
-  set sx 0
-  set sy 0
-  set names {}
-  foreach it $group {
-    lassign [$it getAvgXY] found x y
-    incr sx $x
-    incr sy $y
-    lappend names [[$it getInst] getName]
-  }
-  set x [expr {$sx / [llength $group]}]
-  set y [expr {$sy / [llength $group]}]
-  set copy [odb::dbInst_create $block [$source getMaster] "tree_copy_${index}_core_clk_regs"]
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
-  set copy_net [odb::dbNet_create $block "tree_copy_net_${index}_core_clk_regs"]
-  $copy_net setSigType CLOCK
-  [$copy findITerm [[$input getMTerm] getName]] connect $input_net
-  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
-  foreach it $group {
-    $it disconnect
-    $it connect $copy_net
-  }
-  puts [format "tree_eco: %s copied at (%.0f, %.0f) um for %s" [$source getName] \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $names]
-  lappend copies [$copy getName]
-  foreach name [list [$net getName] [$input_net getName]] {
-    if {$name ni $touched} { lappend touched $name }
-  }
-  incr index
-}
-puts "tree_eco: [llength $copies] tree buffers copied"
+lassign [::tree_copy::apply $plans] copies touched
 
 detailed_placement
 foreach name $locked { [$block findInst $name] setPlacementStatus PLACED }
