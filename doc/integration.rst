@@ -188,8 +188,9 @@ The block carries no metal or active fill of its own, and its GDS does not
 meet the kit's density rules alone.
 The chip top must fill the block's area as part of its own fill, under the
 rules that the kit's density deck checks.
-The densities of the block's own shapes are given in the run record of the
-base.
+The densities of the block's own shapes, for both revisions, are given in
+the record of run r13 (the kit's extra DRC rules), where every other rule of
+the kit's decks ends with no marker on the block's GDS.
 
 What the SoC provides
 ---------------------

@@ -29,9 +29,15 @@ own, from each group's log; markers are the items of each group's report.
   extra, LU.a (extra1)             LU.a                         0 markers, 20 min    0 markers, 20 min
   extra, LU.d (extra2)             LU.d                         0 markers, 17 min    0 markers, 17 min
   extra, LU.d1 (extra3)            LU.d1                        0 markers, 15 min    0 markers, 15 min
-  extra, LU.c (extra4)             LU.c, LU.c1                  LU_C_RESULT
+  extra, LU.c (extra4)             LU.c, LU.c1                  0 markers, 6 h 19 min  0 markers, 5 h 56 min
   extra, back end (extra5)         M1.c to Slt.h4 (93 rules)    0 markers, 11 min    0 markers, 10 min
   density                          AFil, GFil, Metal1 to TM2    115 markers, 23 min  115 markers, 23 min
+
+Every group of the extra rules ended with 0 markers on both GDS. The LU.c
+group set the run time: signoff's drc check ended after 6 h 24 min on the
+base (13:01) and 6 h 1 min on ``eco118`` (12:38). Each run's verdict is
+SIGNOFF FAIL from the density rules alone: 115 markers in 13 density rules,
+and no other rule with a marker.
 
 Densities of the block's own shapes (no fill), as the density deck reports
 them:

@@ -18,7 +18,8 @@ Sign-off
   signoff run signoff/bfi_eco118.toml --release   SIGNOFF PASS bfi-eco118: 31 passed (run r11)
 
 A release of over 10,000 cells leaves out the kit's extra DRC rules; they
-ran on the base GDS apart (run r10 record, Decks on the final GDS).
+ran apart on the GDS of both revisions in run r13 (runs/r13_decks.rst):
+0 markers in every group, and the density rules fail without fill.
 
 Checksums (sha256)
 ------------------

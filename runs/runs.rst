@@ -134,7 +134,7 @@ committed unchanged after those runs.
      - 1.107
      - r11_eco118.rst
    * - r12
-     - d63ab78, from the r10 placement and database
+     - d63ab78 (trial c2: 12155a8), from the r10 placement and database
      - clock tree trials in variants of their own
      - +0.474 (trial c, extracted)
      - 0
@@ -150,7 +150,7 @@ committed unchanged after those runs.
      - not timed
      - not timed
      - not run
-     - 0 markers but LU.c (see record); density fails without fill
+     - 0 markers in every group; density fails without fill
      - not read
      - r13_decks.rst
    * - r14

@@ -34,7 +34,7 @@ RTL freeze: the RTL was frozen at commit d528ba5. One change followed, at 1184ee
 | shift mode (25 MHz) | 0 | setup +5.223 ns, hold +0.051 ns | setup +5.217 ns, hold +0.038 ns | `signoff` slack |
 | slew, capacitance, fanout, antenna | Liberty and SDC limits, kit rules | met at every corner | met at every corner | `signoff` electrical, antenna |
 | router DRC, kit DRC main rules, LVS | 0, 0, clean | 0, 0 markers, pass (macros black boxes) | 0, 0 markers, pass | `signoff` routing, drc, lvs |
-| kit's extra DRC rules and density rules | | back-end group, LU.a, LU.d and LU.d1: 0 markers; front-end group and LU.c/LU.c1 not finished (2 h 12 min, recorded as not finished); density rules fail without fill (Activ 29.6%, Metal1 to Metal5 11.5 to 25.8%, TopMetal1 5.7%) | not run | `signoff run signoff/bfi_decks.toml --only drc` |
+| kit's extra DRC rules and density rules | kit rules; density filled by the SoC top | every group of the extra rules 0 markers (front-end group 2 h 54 min, LU.c/LU.c1 6 h 19 min on one core each); density rules fail without fill (Activ 29.6%, Metal1 to Metal5 11.5 to 25.8%, TopMetal1 5.7%) | every group 0 markers (LU.c/LU.c1 5 h 56 min); density as the base | `signoff run signoff/bfi_decks.toml --only drc`, run r13 |
 | final netlist against the RTL | every register and macro input | proved (6 of 6 items) | proved (6 of 6 items) | `signoff` rtl |
 | IR drop | at most 3% | 0.112% (1.35 mV), at 77.5 mW | 0.116% (1.39 mV), at 80.2 mW | `signoff` ir and power |
 | clock trees | own limits: spread 0.6 ns, `axi_clk` within 0.15 ns of `core_clk` | `core_clk` spread 0.556 ns slow; `axi_clk` -0.052 ns slow, -0.102 ns fast | `core_clk` spread 0.555 ns slow; `axi_clk` -0.044 ns slow, -0.100 ns fast | `flow/measure.tcl` |
@@ -51,6 +51,7 @@ Each figure names its source; `signoff` rows come from the whole `signoff run --
 Run r10 is the rebuild of the base from synthesis on, with the flow and constraints of commit c2464c7 (runs/r10_correlated_estimate.rst); its final database (variant `repaired`) is the start of `eco118`.
 Run r11 is the `eco118` rounds on that database, with the flow of the same commit and the sign-off configuration of 1d889c0 (runs/r11_eco118.rst).
 Both runs used eight threads in the flow.
+Run r12 (clock tree trials, commit d63ab78, trial c2 at 12155a8) changed neither signed-off database; run r13 ran the kit's extra DRC rules on the GDS of runs r10 and r11; run r14 rebuilt both revisions from a clean checkout of 1c8e242 with the same databases and figures.
 
 ## Sample rate
 
@@ -73,13 +74,13 @@ Closed:
 - own checks on both final databases: reset structure, scan shift through all 8 chains, clock measurements with every macro's lead, slack per clock at 8.771 and 8.474 ns, and for `eco118` the frozen macros and grid (`flow/check_frozen.tcl`); the reset, scan, clock and frozen checks are each seen to fail on a bad input;
 - views of both revisions (`make views`, `make views-eco118`), one openroad session a corner, with the scan chain order and, for `eco118`, the list of cells that the ECO changed;
 - measured size by unit against the planned 31,000 instances (doc/plan.rst, Size);
-- run records with worst paths, clock tree figures, the wire-estimate table and a global-route congestion picture (runs/bfi_congestion.png).
+- run records with worst paths, clock tree figures, the wire-estimate table and a global-route congestion picture (runs/bfi_congestion.png);
+- the kit's extra DRC rules on the final GDS of both revisions (run r13, runs/r13_decks.rst): every group ended with 0 markers, the LU.c group after 6 h 19 min on the base and 5 h 56 min on `eco118`;
 - `make signoff` from a clean checkout (run r14, runs/r14_clean_build.rst): exit status 0 in 3 h 5 min on this machine's 15 cores, both whole sign-off runs SIGNOFF PASS with the figures of runs r10 and r11, and every stage's final database the same file as the signed-off one (`make same-build`; GDS equal record for record, dates aside).
 
 Open:
-- the kit's extra DRC rules on the final base GDS: the front-end group and LU.c/LU.c1 had not finished after 2 h 12 min on one core each and are recorded as not finished (the other four groups and the main rules ended with no marker); the extra rules were not run on the eco118 GDS;
 - the density rules fail on the block alone (no fill; the SoC top fills, doc/integration.rst, Fill);
-- the `core_clk` spread of 0.556 ns at slow (0.555 ns in `eco118`) was not brought down in either signed-off revision; it is within the plan's 0.6 ns. Run r12 (runs/r12_tree_trials.rst) traced it to the tree builder's last H-tree level, which left the input writer's two leaf buffers 460 and 481 um from their driver (0.21 pF routed, 0.10 pF estimated; 0.186 ns of slew at their inputs). On a copy of the routed base, copies of the driver placed beside far tree loads took the spread to 0.471 ns and the writer's port skew from 0.298 to 0.217 ns, with setup and hold within 0.007 ns of the base's; two trials of the tree builder's settings made it worse at the tree stage (0.423 and 0.418 ns against 0.362). The fix is not carried into the frozen base or into `eco118`, whose clock tree is kept; at the next build of the base it goes into the tree stage.
+- the `core_clk` spread of 0.556 ns at slow (0.555 ns in `eco118`) was not brought down in either signed-off revision; it is within the plan's 0.6 ns. Run r12 (runs/r12_tree_trials.rst) traced it to the tree builder's last H-tree level, which left the input writer's two leaf buffers 460 and 481 um from their driver (0.21 pF routed, 0.10 pF estimated; 0.186 ns of slew at their inputs). On a copy of the routed base, copies of the driver placed beside far tree loads took the spread to 0.471 ns and the writer's port skew from 0.298 to 0.217 ns, with setup and hold within 0.007 ns of the base's; two trials of the tree builder's settings made it worse at the tree stage (0.423 and 0.418 ns against 0.362). The same copy step run in the tree stage (trial c2, routed without the repair rounds) gave 0.504 ns against the base's 0.558 ns at the same point: a copy moves the long wire one level up the tree and does not shorten it. The best figure is 0.471 ns (trial c); what limits it is the builder's placement of the writer's leaf clusters far from their branch, which none of its settings changes. Trial c is not carried into the frozen base or into `eco118`, whose clock tree is kept.
 
 Known weaknesses:
 - The repair rounds on the routed database run the diode repair and a detailed route three times even when the router finds no antenna violation, since `repair_antennas` returned true in every pass of run r11; the result is clean, but each round spends about nine minutes on it. `check_antennas` returns the number of violations (run r12), so the loop can stop on that; the change waits for the next build of the base, since it changes the rounds' scripts.
@@ -104,7 +105,7 @@ make signoff             # both revisions from a clean checkout: the base to GDS
 make views               # hand-off views of the base; make views-eco118 for eco118
 make same-build OTHER=DIR   # whether another build folder holds the same final databases and GDS (dates aside)
 make -C flow paths       # worst-path excerpts of the final base with sign-off's parasitics
-signoff run signoff/bfi_decks.toml --only drc   # the kit's extra DRC rules and density rules on the base GDS
+signoff run signoff/bfi_decks.toml --only drc   # the kit's extra DRC rules and density rules on the base GDS (-D variant=eco118 for eco118)
 python3 model/schedule.py
 signoff run signoff/bfi.toml --only lock,design,bench
 ```
