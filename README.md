@@ -85,7 +85,7 @@ Open:
 Known weaknesses:
 - The repair rounds on the routed database run the diode repair and a detailed route three times even when the router finds no antenna violation, since `repair_antennas` returned true in every pass of run r11; the result is clean, but each round spends about nine minutes on it. `check_antennas` returns the number of violations (run r12), so the loop can stop on that; the change waits for the next build of the base, since it changes the rounds' scripts.
 - The rounds count the cells that they add before routing; diodes that the antenna repair adds after routing (3 in the first `eco118` round, 1 in the second) are counted only by sign-off's `frozen` figures.
-- The base repair round (`flow/bfi/eco.tcl`) and the `eco118` round (`flow/bfi/eco118.tcl`) repeat the same net-pin bookkeeping and the same reroute, antenna and fill tail (about 25 lines). One shared file would serve both; moving the base's part changes the script of the frozen base's rounds, so it waits for a rebuild of the base. The clock tree trial script (`flow/bfi/tree_eco.tcl`) repeats the rounds' fill removal and locking (19 lines) and would use the same file.
+- The base repair round (`flow/bfi/eco.tcl`) and the `eco118` round (`flow/bfi/eco118.tcl`) repeat the same net-pin bookkeeping and the same reroute, antenna and fill tail (about 25 lines). One shared file would serve both; moving the base's part changes the script of the frozen base's rounds, so it waits for a rebuild of the base. The clock tree trial script (`flow/bfi/tree_eco.tcl`) repeats the rounds' fill removal and locking (19 lines) and their reroute and antenna tail (9 lines), and would use the same file; its copy planning is shared with the tree-stage trial in `flow/lib/tree_copy.tcl`, but the factored script was not run again on the routed base (run r12 ran the version of commit d63ab78).
 - The own slack script (`flow/slack.tcl`) reads 0.069 ns less `core_clk` setup at slow than sign-off on the base (+0.399 against +0.468 ns). On the database and extraction of run r10, its worst path is from the input `beam_ready`, whose input delay is referenced to a tree pin at the registers' mean arrival, and plain OpenSTA gives that path no reconvergence credit between the reference pin and the capturing register (0.000 in its report); register to register it reads +0.47 ns, as sign-off does on the same path. Sign-off's figure is the one that counts.
 - Four mutants survive (10, 20, 28 and 106). A butterfly clock gate held open changes power only; the bench may not look inside the design, and the mutated netlist names the gated clock by a number. The other three change registers that already hold the mutant's value: `ok_q` is 0 whenever the fetch unit is idle (a proof on the module alone holds), the scheduler's member count is 0 through the range pass, and `start_inverse_q` is already clear at the first filter row. Proofs of the last two did not finish in 25 minutes.
 - The bench no longer judges `scan_out`, which the specification holds low only until scan insertion; on the final netlist it carries each chain's last flop.
