@@ -27,7 +27,7 @@ test:
 
 functional: model-test vectors-check unit fourstate fourstate-bad bench mutants
 
-physical: place early flow-checks reset-check scan-shift scan-shift-bad lyrdb-count-bad
+physical: place early flow-checks reset-check scan-shift scan-shift-bad lyrdb-count-bad antenna-match-bad
 
 # reference model and its vectors
 model-test:
@@ -173,17 +173,30 @@ gds-same-bad:
 
 # The kit's antenna deck on the final GDS of a variant (repaired, the base, by
 # default; eco118 for the other revision), apart from sign-off, whose antenna
-# check reads the routed database. Two threads; over half an hour.
+# check reads the routed database. Two threads; about half an hour.
+# KLayout resolves a relative report path from the GDS's folder, so every path
+# given to it is absolute. ANTENNA_STRICT=1 runs a copy of the deck, written
+# into the build folder at run time, that does not count a driver which only a
+# higher metal joins to the gate (the kit's deck does), so that each gate's
+# ratio is judged on the metal below the first join.
 ANTENNA_VARIANT ?= repaired
-ANTENNA_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
-ANTENNA_OUT = build/antenna-deck-$(ANTENNA_VARIANT)
-.PHONY: antenna-deck lyrdb-count-bad
+ANTENNA_STRICT ?=
+ANTENNA_KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_OUT = $(CURDIR)/build/antenna-deck-$(ANTENNA_VARIANT)$(if $(ANTENNA_STRICT),-strict)
+ANTENNA_DECK = $(if $(ANTENNA_STRICT),$(ANTENNA_OUT)/antenna_strict.drc,$(ANTENNA_KIT_DECKS)/antenna.drc)
+.PHONY: antenna-deck lyrdb-count-bad antenna-match-bad
 antenna-deck:
 	test -s build/flow/results/ihp-sg13g2/bfi/$(ANTENNA_VARIANT)/6_final.gds
 	rm -rf $(ANTENNA_OUT) && mkdir -p $(ANTENNA_OUT)
-	klayout -b -r $(ANTENNA_DECK) -rd input=build/flow/results/ihp-sg13g2/bfi/$(ANTENNA_VARIANT)/6_final.gds \
+ifneq ($(ANTENNA_STRICT),)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_KIT_DECKS)'|" $(ANTENNA_KIT_DECKS)/antenna.drc > $(ANTENNA_DECK)
+	! cmp -s $(ANTENNA_KIT_DECKS)/antenna.drc $(ANTENNA_DECK)
+endif
+	klayout -b -r $(ANTENNA_DECK) -rd input=$(CURDIR)/build/flow/results/ihp-sg13g2/bfi/$(ANTENNA_VARIANT)/6_final.gds \
 	  -rd topcell=bfi -rd report=$(ANTENNA_OUT)/antenna.lyrdb -rd threads=2 -rd log=$(ANTENNA_OUT)/antenna.log \
 	  > $(ANTENNA_OUT)/klayout.log 2>&1
+	! grep -q '^ERROR' $(ANTENNA_OUT)/klayout.log
 	python3 scripts/lyrdb_count.py $(ANTENNA_OUT)/antenna.lyrdb
 
 # a report with one marker and a missing report, on each of which the count must fail
@@ -194,6 +207,18 @@ lyrdb-count-bad:
 	grep -q '^lyrdb_count: FAIL$$' build/lyrdb-count-bad/one.log
 	! python3 scripts/lyrdb_count.py build/lyrdb-count-bad/missing.lyrdb > build/lyrdb-count-bad/missing.log
 	grep -q 'cannot be read' build/lyrdb-count-bad/missing.log
+
+# scripts/antenna_match.py names the pin of a gate that one pin matches, and
+# fails where two pins match it and where there is nothing to match
+antenna-match-bad:
+	mkdir -p build/antenna-match-bad
+	python3 scripts/antenna_match.py tests/cases/strict_gate.lyrdb tests/cases/macro_antenna_one.txt > build/antenna-match-bad/one.log
+	grep -q 'A_ADDR\[0\] on net_a' build/antenna-match-bad/one.log
+	! python3 scripts/antenna_match.py tests/cases/strict_gate.lyrdb tests/cases/macro_antenna_two.txt > build/antenna-match-bad/two.log
+	grep -q '2 pins match' build/antenna-match-bad/two.log
+	grep -q '^antenna_match: FAIL$$' build/antenna-match-bad/two.log
+	! python3 scripts/antenna_match.py tests/cases/strict_gate.lyrdb build/antenna-match-bad/missing.txt > build/antenna-match-bad/missing.log
+	grep -q '^antenna_match: FAIL' build/antenna-match-bad/missing.log
 
 # hand-off views of each revision
 views:

@@ -192,6 +192,24 @@ The densities of the block's own shapes, for both revisions, are given in
 the record of run r13 (the kit's extra DRC rules), where every other rule of
 the kit's decks ends with no marker on the block's GDS.
 
+Antennas
+--------
+
+The kit's antenna deck finds no marker on the GDS of either revision, and
+the router's antenna check (which reads the SRAM's LEF antenna values)
+passes both (run r15).
+A stricter reading, in which a driver protects a gate only from the layer
+where it joins, flags eight SRAM input gates of the block at cumulative
+ratios of 200.9 to 240.1 against 200, the same on both revisions:
+``A_ADDR[1]``, ``A_ADDR[4]``, ``A_ADDR[5]``, ``A_ADDR[7]``, ``A_DIN[33]`` and
+``A_DIN[50]`` of ``u_spectra_b0``, ``A_DIN[58]`` of ``u_spectra_b3`` and
+``A_DIN[10]`` of ``u_spectra_a0``.
+The SRAM's own Metal2 behind each pin makes the difference.
+Should the SoC's antenna check read the stricter way, a diode beside each of
+these pins clears them (``make -C flow macro-diode`` and
+``make -C flow macro-diode-round``, run r15).
+That change is not in the released databases.
+
 What the SoC provides
 ---------------------
 

@@ -275,3 +275,4 @@ include frozen.mk
 include paths.mk
 include congestion.mk
 include tree.mk
+include macro_diode.mk

@@ -163,6 +163,16 @@ committed unchanged after those runs.
      - as r10 and r11
      - 1.107
      - r14_clean_build.rst
+   * - r15
+     - the GDS of r10 and r11; trial from r10's database
+     - the kit's antenna deck and a stricter copy; diode trial
+     - +0.470 (trial with its round, extracted)
+     - 0
+     - +0.051 (fast, trial with its round)
+     - not run
+     - kit deck 0 on both; stricter copy 8 SRAM gates on each, 0 on the trial
+     - 1.107
+     - r15_antenna_decks.rst
 
 ``bfi_final.png`` is the routed layout of r10 (``make -C flow image-final``),
 and ``bfi_congestion.png`` its global-route congestion (``make -C flow

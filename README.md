@@ -35,6 +35,7 @@ RTL freeze: the RTL was frozen at commit d528ba5. One change followed, at 1184ee
 | slew, capacitance, fanout, antenna | Liberty and SDC limits, kit rules | met at every corner | met at every corner | `signoff` electrical, antenna |
 | router DRC, kit DRC main rules, LVS | 0, 0, clean | 0, 0 markers, pass (macros black boxes) | 0, 0 markers, pass | `signoff` routing, drc, lvs |
 | kit's extra DRC rules and density rules | kit rules; density filled by the SoC top | every group of the extra rules 0 markers (front-end group 2 h 54 min, LU.c/LU.c1 6 h 19 min on one core each); density rules fail without fill (Activ 29.6%, Metal1 to Metal5 11.5 to 25.8%, TopMetal1 5.7%) | every group 0 markers (LU.c/LU.c1 5 h 56 min); density as the base | `signoff run signoff/bfi_decks.toml --only drc`, run r13 |
+| kit's antenna deck on the GDS | kit rules | 0 markers | 0 markers | `make antenna-deck`, run r15 |
 | final netlist against the RTL | every register and macro input | proved (6 of 6 items) | proved (6 of 6 items) | `signoff` rtl |
 | IR drop | at most 3% | 0.112% (1.35 mV), at 77.5 mW | 0.116% (1.39 mV), at 80.2 mW | `signoff` ir and power |
 | clock trees | own limits: spread 0.6 ns, `axi_clk` within 0.15 ns of `core_clk` | `core_clk` spread 0.556 ns slow; `axi_clk` -0.052 ns slow, -0.102 ns fast | `core_clk` spread 0.555 ns slow; `axi_clk` -0.044 ns slow, -0.100 ns fast | `flow/measure.tcl` |
@@ -51,7 +52,7 @@ Each figure names its source; `signoff` rows come from the whole `signoff run --
 Run r10 is the rebuild of the base from synthesis on, with the flow and constraints of commit c2464c7 (runs/r10_correlated_estimate.rst); its final database (variant `repaired`) is the start of `eco118`.
 Run r11 is the `eco118` rounds on that database, with the flow of the same commit and the sign-off configuration of 1d889c0 (runs/r11_eco118.rst).
 Both runs used eight threads in the flow.
-Run r12 (clock tree trials, commit d63ab78, trial c2 at 12155a8) changed neither signed-off database; run r13 ran the kit's extra DRC rules on the GDS of runs r10 and r11; run r14 rebuilt both revisions from a clean checkout of 1c8e242 with the same databases and figures.
+Run r12 (clock tree trials, commit d63ab78, trial c2 at 12155a8) changed neither signed-off database; run r13 ran the kit's extra DRC rules on the GDS of runs r10 and r11; run r14 rebuilt both revisions from a clean checkout of 1c8e242 with the same databases and figures. Run r15 read both GDS with the kit's antenna deck and a stricter copy, and tried a diode fix on a copy of the base.
 
 ## Sample rate
 
@@ -76,16 +77,19 @@ Closed:
 - measured size by unit against the planned 31,000 instances (doc/plan.rst, Size);
 - run records with worst paths, clock tree figures, the wire-estimate table and a global-route congestion picture (runs/bfi_congestion.png);
 - the kit's extra DRC rules on the final GDS of both revisions (run r13, runs/r13_decks.rst): every group ended with 0 markers, the LU.c group after 6 h 19 min on the base and 5 h 56 min on `eco118`;
+- the kit's antenna deck on the final GDS of both revisions (run r15, runs/r15_antenna_decks.rst): 0 markers on each. The marker count (`scripts/lyrdb_count.py`) is seen to fail on a report with one marker and on a missing report (`make lyrdb-count-bad`). The naming of a flagged gate's pin (`scripts/antenna_match.py`) is seen to fail where two pins match and where there is nothing to match (`make antenna-match-bad`); both run in CI;
 - `make signoff` from a clean checkout (run r14, runs/r14_clean_build.rst): exit status 0 in 3 h 5 min on this machine's 15 cores, both whole sign-off runs SIGNOFF PASS with the figures of runs r10 and r11, and every stage's final database the same file as the signed-off one (`make same-build`; GDS equal record for record, dates aside).
 
 Open:
 - the density rules fail on the block alone (no fill; the SoC top fills, doc/integration.rst, Fill);
 - the `core_clk` spread of 0.556 ns at slow (0.555 ns in `eco118`) was not brought down in either signed-off revision; it is within the plan's 0.6 ns. Run r12 (runs/r12_tree_trials.rst) traced it to the tree builder's last H-tree level, which left the input writer's two leaf buffers 460 and 481 um from their driver (0.21 pF routed, 0.10 pF estimated; 0.186 ns of slew at their inputs). On a copy of the routed base, copies of the driver placed beside far tree loads took the spread to 0.471 ns and the writer's port skew from 0.298 to 0.217 ns, with setup and hold within 0.007 ns of the base's; two trials of the tree builder's settings made it worse at the tree stage (0.423 and 0.418 ns against 0.362). The same copy step run in the tree stage (trial c2, routed without the repair rounds) gave 0.504 ns against the base's 0.558 ns at the same point: a copy moves the long wire one level up the tree and does not shorten it. The best figure is 0.471 ns (trial c); what limits it is the builder's placement of the writer's leaf clusters far from their branch, which none of its settings changes. Trial c is not carried into the frozen base or into `eco118`, whose clock tree is kept.
 
+- a stricter reading of the antenna rule (a driver protects a gate only from the layer where it joins) flags eight SRAM input gates at cumulative ratios of 200.9 to 240.1 against 200, the same on both revisions (run r15): the SRAM's own Metal2 behind the pin, which the router's model leaves out, on top of the block's Metal3 or Metal4 before the driver joins above. A diode beside each of the eight pins clears them on a copy of the base (`make -C flow macro-diode`). With one scripted repair round after it (`make -C flow macro-diode-round`; 13 cells in all), the trial passes sign-off's routing, antenna, drc, lvs, parasitics, slack, clocks and electrical checks (setup +0.470 ns, hold +0.051 ns); the other checks were not run on it. It is not in either signed-off revision, whose kit deck and sign-off antenna check pass, since it would add cells to the frozen base and to `eco118` and need both signed off again.
+
 Known weaknesses:
 - The repair rounds on the routed database run the diode repair and a detailed route three times even when the router finds no antenna violation, since `repair_antennas` returned true in every pass of run r11; the result is clean, but each round spends about nine minutes on it. `check_antennas` returns the number of violations (run r12), so the loop can stop on that; the change waits for the next build of the base, since it changes the rounds' scripts.
 - The rounds count the cells that they add before routing; diodes that the antenna repair adds after routing (3 in the first `eco118` round, 1 in the second) are counted only by sign-off's `frozen` figures.
-- The base repair round (`flow/bfi/eco.tcl`) and the `eco118` round (`flow/bfi/eco118.tcl`) repeat the same net-pin bookkeeping and the same reroute, antenna and fill tail (about 25 lines). One shared file would serve both; moving the base's part changes the script of the frozen base's rounds, so it waits for a rebuild of the base. The clock tree trial script (`flow/bfi/tree_eco.tcl`) repeats the rounds' fill removal and locking (19 lines) and their reroute and antenna tail (9 lines), and would use the same file; its copy planning is shared with the tree-stage trial in `flow/lib/tree_copy.tcl`, but the factored script was not run again on the routed base (run r12 ran the version of commit d63ab78).
+- The base repair round (`flow/bfi/eco.tcl`) and the `eco118` round (`flow/bfi/eco118.tcl`) repeat the same net-pin bookkeeping and the same reroute, antenna and fill tail (about 25 lines). One shared file would serve both; moving the base's part changes the script of the frozen base's rounds, so it waits for a rebuild of the base. The clock tree trial script (`flow/bfi/tree_eco.tcl`) and the antenna trial script (`flow/bfi/macro_diode_eco.tcl`, run r15) repeat the rounds' fill removal and locking (19 lines) and their reroute and antenna tail (9 lines), and would use the same file. The tree trial's copy planning is shared with the tree-stage trial in `flow/lib/tree_copy.tcl`, but the factored script was not run again on the routed base (run r12 ran the version of commit d63ab78).
 - The own slack script (`flow/slack.tcl`) reads 0.069 ns less `core_clk` setup at slow than sign-off on the base (+0.399 against +0.468 ns). On the database and extraction of run r10, its worst path is from the input `beam_ready`, whose input delay is referenced to a tree pin at the registers' mean arrival, and plain OpenSTA gives that path no reconvergence credit between the reference pin and the capturing register (0.000 in its report); register to register it reads +0.47 ns, as sign-off does on the same path. Sign-off's figure is the one that counts.
 - Four mutants survive (10, 20, 28 and 106). A butterfly clock gate held open changes power only; the bench may not look inside the design, and the mutated netlist names the gated clock by a number. The other three change registers that already hold the mutant's value: `ok_q` is 0 whenever the fetch unit is idle (a proof on the module alone holds), the scheduler's member count is 0 through the range pass, and `start_inverse_q` is already clear at the first filter row. Proofs of the last two did not finish in 25 minutes.
 - The bench no longer judges `scan_out`, which the specification holds low only until scan insertion; on the final netlist it carries each chain's last flop.
@@ -106,6 +110,7 @@ make views               # hand-off views of the base; make views-eco118 for eco
 make same-build OTHER=DIR   # whether another build folder holds the same final databases and GDS (dates aside)
 make -C flow paths       # worst-path excerpts of the final base with sign-off's parasitics
 signoff run signoff/bfi_decks.toml --only drc   # the kit's extra DRC rules and density rules on the base GDS (-D variant=eco118 for eco118)
+make antenna-deck        # the kit's antenna deck on the base GDS (ANTENNA_VARIANT=eco118; ANTENNA_STRICT=1 for the stricter copy)
 python3 model/schedule.py
 signoff run signoff/bfi.toml --only lock,design,bench
 ```
