@@ -83,7 +83,6 @@ Closed:
 Open:
 - the density rules fail on the block alone (no fill; the SoC top fills, doc/integration.rst, Fill);
 - the `core_clk` spread of 0.556 ns at slow (0.555 ns in `eco118`) was not brought down in either signed-off revision; it is within the plan's 0.6 ns. Run r12 (runs/r12_tree_trials.rst) traced it to the tree builder's last H-tree level, which left the input writer's two leaf buffers 460 and 481 um from their driver (0.21 pF routed, 0.10 pF estimated; 0.186 ns of slew at their inputs). On a copy of the routed base, copies of the driver placed beside far tree loads took the spread to 0.471 ns and the writer's port skew from 0.298 to 0.217 ns, with setup and hold within 0.007 ns of the base's; two trials of the tree builder's settings made it worse at the tree stage (0.423 and 0.418 ns against 0.362). The same copy step run in the tree stage (trial c2, routed without the repair rounds) gave 0.504 ns against the base's 0.558 ns at the same point: a copy moves the long wire one level up the tree and does not shorten it. The best figure is 0.471 ns (trial c); what limits it is the builder's placement of the writer's leaf clusters far from their branch, which none of its settings changes. Trial c is not carried into the frozen base or into `eco118`, whose clock tree is kept.
-
 - a stricter reading of the antenna rule (a driver protects a gate only from the layer where it joins) flags eight SRAM input gates at cumulative ratios of 200.9 to 240.1 against 200, the same on both revisions (run r15): the SRAM's own Metal2 behind the pin, which the router's model leaves out, on top of the block's Metal3 or Metal4 before the driver joins above. A diode beside each of the eight pins clears them on a copy of the base (`make -C flow macro-diode`). With one scripted repair round after it (`make -C flow macro-diode-round`; 13 cells in all), the trial passes sign-off's routing, antenna, drc, lvs, parasitics, slack, clocks and electrical checks (setup +0.470 ns, hold +0.051 ns); the other checks were not run on it. It is not in either signed-off revision, whose kit deck and sign-off antenna check pass, since it would add cells to the frozen base and to `eco118` and need both signed off again.
 
 Known weaknesses:
