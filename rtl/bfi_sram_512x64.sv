@@ -33,13 +33,25 @@ module bfi_sram_512x64 (
   );
 
   // capture flops at the pin edge
-  // A_DOUT arrives 6.4 to 6.7 ns after the clock at the slow corner, so these
-  // flops load every cycle with no enable in front of them. The macro holds
-  // A_DOUT between reads, which keeps dout_q steady until the next read.
+  // A_DOUT arrives 6.4 to 6.7 ns after the clock at the slow corner, and the
+  // macro changes it only after a read. The flops load in the cycle after a
+  // read and hold otherwise. Their enable is a flop of its own, so synthesis
+  // turns it into a clock gate with a registered enable and no logic stands
+  // between A_DOUT and the flops.
+  logic read_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= men && ren;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dout_q <= '0;
-    end else begin
+    end else if (read_q) begin
       dout_q <= macro_dout;
     end
   end

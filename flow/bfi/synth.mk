@@ -18,3 +18,7 @@ export ABC_AREA = 1
 # and lower byte, which is 1.4 ns faster again than Booth on the synthesized
 # netlist at the slow corner and is proved register for register (run r09).
 export SYNTH_ARGS =
+
+# clock gates on enable flops, ahead of flop mapping
+export SYNTH_SCRIPT = $(DESIGN_DIR)/clock_gating.tcl
+export CLOCK_GATE_MIN_REGISTERS = 8
