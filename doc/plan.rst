@@ -777,7 +777,37 @@ Clock gates
 of the matched filter while they have no slot in flight, and the output row
 buffers while they hold no new row.
 Their enables are registered.
-In ``shift`` mode ``scan_en`` opens every gate.
+
+Synthesis adds a gate (``sg13g2_slgcp_1``) in front of every group of at least
+eight registers that share a clock and an enable, and removes their enable
+multiplexers (``flow/bfi/clock_gating.tcl``; the RTL is unchanged by it).
+The capture flops of each SRAM wrapper load only in the cycle after a read,
+on an enable flop of their own, so their gate has a registered enable.
+The choice follows the power table of release 1.0 (runs/r16_power.rst): the
+registers that were clocked straight from the tree took about five times the
+clock-pin power of a gated one, and most of them idle at the workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - gate
+     - enable
+   * - butterfly and matched-filter pipelines, output row buffers
+     - RTL
+     - registered
+   * - SRAM capture flops (640)
+     - synthesis, one per macro
+     - registered (``read_q``)
+   * - scheduler, coefficient fetch, input writer, beam reader, AXI
+       registers and the enable groups of every unit (about 1,700)
+     - synthesis, one per enable
+     - logic, checked against the gate's own clock
+
+In ``shift`` mode ``scan_en`` opens every gate, the synthesized ones too.
+A synthesized gate whose enable is not a flop output must meet its setup
+check at 8.474 ns with the flow's 0.1 ns margin on the base database before
+the ``eco118`` rounds start (``make -C flow slack`` lists every gate).
 
 Floorplan
 ---------
@@ -858,3 +888,72 @@ ports, so every path between the domains is timed as a synchronous path and no
 crossing needs a synchronizer, except the resets.
 Signals from the core to the AXI side are levels or toggles, so that the slower
 clock sees every event.
+
+Clock tree
+~~~~~~~~~~
+
+Both clocks enter at the west edge and are carried to an H-tree whose root
+lies at the centre of the register sinks, about 1.9 mm east of the ports.
+An H-tree was chosen over a trunk along the spine because the spine is 3.8 mm
+long: a trunk fed from one end delivers its far taps about 0.5 ns after its
+near ones, while the H-tree's branches are equal by construction.
+The tree is built on the two root nets alone, and every clock gate stands at
+the leaf level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell
+     - load
+   * - port to root
+     - kit's port driver, then ``sg13g2_buf_16``
+     - 1.9 mm of wire
+   * - H-tree branches
+     - ``sg13g2_buf_2`` to ``sg13g2_buf_8``, ``sg13g2_buf_16`` at the root
+     - repeater every 600 um
+   * - leaf
+     - ``sg13g2_buf_4``
+     - at most 8 registers or gates
+   * - gate
+     - ``sg13g2_slgcp_1``, one copy a group
+     - at most 7 registers within a 50 um box
+
+The repeater spacing comes from the fitted Metal5 wire (0.44 ohm/um,
+0.20 fF/um). A ``sg13g2_buf_8`` (about 0.59 kOhm at slow) driving 600 um
+(118 fF) and the next buffer keeps its edge near 150 ps at slow; a
+``sg13g2_buf_16`` does the same over 800 um.
+A ``sg13g2_buf_4`` leaf drives 8 registers (23 fF) and about 100 um of wire in
+its cluster, about 45 fF, with a 0.1 ns edge at slow.
+A gate has a single drive strength, so each gate of the netlist is copied
+once for every group of at most 7 of its registers that lie within 50 um, and
+each copy is placed at its group's centre (``flow/bfi/gate_clones.tcl``).
+Gated and free registers then hang at the same depth, seven levels from the
+port, where release 1.0 had 16 to 19 levels of ``sg13g2_buf_16`` repeaters
+every 100 to 190 um.
+The clock nets keep the builder's default rule, with no non-default rule on
+the trunk.
+
+Each ``A_CLK`` is taken off the tree while it is built and hung afterwards on a
+tree net near its macro through a ``sg13g2_buf_8`` beside the tap, up to three
+delay cells and a ``sg13g2_buf_8`` at the pin, so that the macro is clocked
+0.6 ns ahead of the register mean (``flow/bfi/cts_schedule.tcl``).
+The ``axi_clk`` tree is delayed at its root by delay cells until its register
+mean is that of ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - aim at slow, routed, with sign-off's parasitics
+     - value
+   * - ``core_clk`` spread over all registers
+     - at most 0.30 ns
+   * - mean register insertion
+     - at most 2.5 ns
+   * - each macro's lead on the register mean
+     - 0.3 to 0.9 ns
+   * - ``axi_clk`` mean against ``core_clk`` mean
+     - within 0.15 ns
+   * - tree cells' power on the base, typical corner, workload
+     - at most 12 mW
+

@@ -27,7 +27,8 @@ set lead $::env(MACRO_CLOCK_LEAD)
 set target [expr {[register_mean core_clk $corner] - $lead}]
 puts [format "cts_schedule: macro A_CLK target %.3f ns at %s" $target $corner]
 
-# tree nets with at most 7 loads and their driver's arrival
+# tree nets with at most 7 loads and their driver's arrival; a net can
+# take a tap buffer for more than one macro while it stays within 8 loads
 set taps {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -42,7 +43,7 @@ foreach net [$block getNets] {
   set a [::bfi_clocks::arrivals [get_pins "[$inst getName]/[[$driver getMTerm] getName]"] $corner]
   if {![dict exists $a core_clk]} continue
   lassign [$inst getLocation] x y
-  lappend taps [list $net [dict get $a core_clk] $x $y]
+  lappend taps [list $net [dict get $a core_clk] $x $y $loads]
 }
 puts "cts_schedule: [llength $taps] tree nets can take one more load"
 
@@ -64,7 +65,10 @@ proc tag {inst} {
   return $tag
 }
 
-# tap net, then the macro's delay cells, then its buffer
+# tap net, then a tap buffer beside the tap's driver, the macro's delay cells
+# and its buffer
+# The tap buffer carries the long wire to the macro, so that the tree net that
+# is tapped sees one local load and the registers below it keep their arrival.
 set delay_cell sg13g2_dlygate4sd1_1
 proc connect_macro {inst net count} {
   global delay_cell
@@ -87,6 +91,25 @@ proc connect_macro {inst net count} {
     odb::dbInst_destroy $cell
     odb::dbNet_destroy [$block findNet "macro_clkdelay_net_${tag}_$i"]
   }
+  set tap [$block findInst "macro_clktap_$tag"]
+  if {$tap ne "NULL"} {
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy [$block findNet "macro_clktap_net_$tag"]
+  }
+
+  set driver ""
+  foreach it [$net getITerms] {
+    if {[$it isOutputSignal]} { set driver [$it getInst] }
+  }
+  lassign [$driver getLocation] tx ty
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "macro_clktap_$tag"]
+  $tap setLocation $tx $ty
+  $tap setPlacementStatus PLACED
+  [$tap findITerm A] connect $net
+  set net [odb::dbNet_create $block "macro_clktap_net_$tag"]
+  $net setSigType CLOCK
+  [$tap findITerm X] connect $net
+
   for {set i 1} {$i <= $count} {incr i} {
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] "macro_clkdelay_${tag}_$i"]
     $cell setLocation $x $y
@@ -108,17 +131,24 @@ foreach inst [$block getInsts] {
 if {[llength $macros] != 10} { error "cts_schedule: [llength $macros] unconnected macro clocks, expected 10" }
 
 # Each round picks, for every macro, the free tap and delay count whose
-# estimate comes closest to the target: the tap's arrival, the buffer and
-# wires measured beyond it (0.3 ns before the first measurement) and the
-# delay cells. A macro still off target looks 300 um further next round.
+# estimate comes closest to the target: the tap's arrival, the delay cells,
+# and the two buffers and the wire from the tap to the macro. That last part
+# is the one measured in the round before for the tap in use, and 0.35 ns
+# with 0.25 ns a millimetre of distance for any other tap, from the tap
+# buffer's drive of the fitted Metal5 wire.
+# Every tree net is a candidate from the first round, since the taps early
+# enough for the west macros lie 500 to 1,300 um away on the H-tree. The
+# rounds stop once three have not improved on the best.
 set delay 0.25
+set per_um 0.00025
 foreach inst $macros {
   set name [$inst getName]
-  set beyond($name) 0.3
-  set reach($name) [expr {400 * $dbu}]
+  set beyond($name) 0.40
+  set used_distance($name) 0.0
+  set reach($name) [expr {[[$block getDieArea] dx] + [[$block getDieArea] dy]}]
 }
 set best_worst ""
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 12} {incr round} {
   set used {}
   foreach inst $macros {
     set name [$inst getName]
@@ -126,12 +156,20 @@ for {set round 0} {$round < 8} {incr round} {
     set best ""
     while {$best eq ""} {
       foreach tap $taps {
-        lassign $tap net t x y
-        if {abs($x - $bx) + abs($y - $by) > $reach($name)} continue
-        if {[dict exists $used [$net getName]]} continue
+        lassign $tap net t x y loads
+        set distance [expr {abs($x - $bx) + abs($y - $by)}]
+        if {$distance > $reach($name)} continue
+        if {[dict exists $used [$net getName]] && $loads + [dict get $used [$net getName]] >= 8} continue
+        if {[info exists choice($name)] && [lindex $choice($name) 0] eq $net} {
+          set path $beyond($name)
+        } else {
+          set path [expr {0.35 + $per_um * $distance / double($dbu)}]
+        }
         for {set count 0} {$count <= 3} {incr count} {
-          set err [expr {abs($t + $beyond($name) + $count * $delay - $target)}]
-          if {$best eq "" || $err < [lindex $best 0] - 0.01} { set best [list $err $net $t $count] }
+          set err [expr {abs($t + $path + $count * $delay - $target)}]
+          if {$best eq "" || $err < [lindex $best 0] - 0.01} {
+            set best [list $err $net $t $count [expr {$distance / double($dbu)}]]
+          }
         }
       }
       if {$best eq ""} {
@@ -139,9 +177,10 @@ for {set round 0} {$round < 8} {incr round} {
         set reach($name) [expr {$reach($name) + 300 * $dbu}]
       }
     }
-    lassign $best err net t count
-    dict set used [$net getName] 1
+    lassign $best err net t count distance
+    dict incr used [$net getName]
     set choice($name) [list $net $t $count]
+    set used_distance($name) $distance
     connect_macro $inst $net $count
   }
 
@@ -177,9 +216,10 @@ for {set round 0} {$round < 8} {incr round} {
   puts [format "cts_schedule: round %d worst %.3f ns from target, delay cell %.3f ns" $round $worst $delay]
   if {$best_worst eq "" || $worst < $best_worst} {
     set best_worst $worst
+    set best_round $round
     foreach inst $macros { set best_choice([$inst getName]) $choice([$inst getName]) }
   }
-  if {$worst < 0.05} break
+  if {$worst < 0.05 || $round - $best_round >= 3} break
 }
 
 # A later round can end further from the target than an earlier one: the

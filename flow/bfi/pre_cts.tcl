@@ -18,3 +18,6 @@ foreach inst [$block getInsts] {
 }
 if {$count != 10} { error "pre_cts: $count macro clock pins, the floorplan has 10" }
 puts "pre_cts: $count macro A_CLK pins taken off core_clk for tree synthesis"
+
+# clock gates at the leaf level
+source [file join [file dirname [info script]] gate_clones.tcl]
