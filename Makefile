@@ -178,22 +178,25 @@ gds-same-bad:
 # given to it is absolute. ANTENNA_STRICT=1 runs a copy of the deck, written
 # into the build folder at run time, that does not count a driver which only a
 # higher metal joins to the gate (the kit's deck does), so that each gate's
-# ratio is judged on the metal below the first join.
+# ratio is judged on the metal below the first join. ANTENNA_BUILD names
+# another build folder, whose GDS is read and into which the report goes.
 ANTENNA_VARIANT ?= repaired
 ANTENNA_STRICT ?=
+ANTENNA_BUILD ?= $(CURDIR)/build
+ANTENNA_GDS = $(abspath $(ANTENNA_BUILD))/flow/results/ihp-sg13g2/bfi/$(ANTENNA_VARIANT)/6_final.gds
 ANTENNA_KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_OUT = $(CURDIR)/build/antenna-deck-$(ANTENNA_VARIANT)$(if $(ANTENNA_STRICT),-strict)
+ANTENNA_OUT = $(abspath $(ANTENNA_BUILD))/antenna-deck-$(ANTENNA_VARIANT)$(if $(ANTENNA_STRICT),-strict)
 ANTENNA_DECK = $(if $(ANTENNA_STRICT),$(ANTENNA_OUT)/antenna_strict.drc,$(ANTENNA_KIT_DECKS)/antenna.drc)
 .PHONY: antenna-deck lyrdb-count-bad antenna-match-bad
 antenna-deck:
-	test -s build/flow/results/ihp-sg13g2/bfi/$(ANTENNA_VARIANT)/6_final.gds
+	test -s $(ANTENNA_GDS)
 	rm -rf $(ANTENNA_OUT) && mkdir -p $(ANTENNA_OUT)
 ifneq ($(ANTENNA_STRICT),)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_KIT_DECKS)'|" $(ANTENNA_KIT_DECKS)/antenna.drc > $(ANTENNA_DECK)
 	! cmp -s $(ANTENNA_KIT_DECKS)/antenna.drc $(ANTENNA_DECK)
 endif
-	klayout -b -r $(ANTENNA_DECK) -rd input=$(CURDIR)/build/flow/results/ihp-sg13g2/bfi/$(ANTENNA_VARIANT)/6_final.gds \
+	klayout -b -r $(ANTENNA_DECK) -rd input=$(ANTENNA_GDS) \
 	  -rd topcell=bfi -rd report=$(ANTENNA_OUT)/antenna.lyrdb -rd threads=2 -rd log=$(ANTENNA_OUT)/antenna.log \
 	  > $(ANTENNA_OUT)/klayout.log 2>&1
 	! grep -q '^ERROR' $(ANTENNA_OUT)/klayout.log

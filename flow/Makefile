@@ -15,8 +15,10 @@ ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
   WORK_HOME=$(WORK) NUM_CORES=$(THREADS) RTL_FILES="$(RTL_FILES)" INCLUDE_DIRS="$(INCLUDE_DIRS)"
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LIBS = $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C, \
   $(WORK)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(corner).lib)
+SRAM_LEF = $(WORK)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 .PHONY: synth floorplan place dplace cts grt route final gds eco1 repaired eco118_1 eco118 image image-final measure measure-bad slack check check-place check-plan check-bad rc-correlate clean
 .NOTPARALLEL:
@@ -45,7 +47,7 @@ $(STAMPS)/%.sha256: FORCE
 FORCE:
 
 # each stage starts from the saved database of the one before
-$(RESULTS)/1_synth.odb: $(SRAM_LIBS) $(call stamp,$(RTL_FILES) bfi/config.mk bfi/synth.mk \
+$(RESULTS)/1_synth.odb: $(SRAM_LIBS) $(SRAM_LEF) $(call stamp,$(RTL_FILES) bfi/config.mk bfi/synth.mk bfi/clock_gating.tcl \
   bfi/flow.sdc ../constraints/bfi_func.sdc)
 	$(if $(strip $(RTL_FILES)),,$(error no RTL files: design.json lists none, set RTL_FILES))
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -66,7 +68,7 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb $(call stamp,bfi/place
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(call stamp,bfi/place.mk)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.odb $(call stamp,bfi/cts.mk bfi/pre_cts.tcl)
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.odb $(call stamp,bfi/cts.mk bfi/pre_cts.tcl bfi/gate_clones.tcl)
 	$(ORFS) do-4_1_cts
 
 # the macro clocks, axi_clk balance, the SDC after the tree and timing repair
@@ -76,7 +78,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/4_1_cts.odb $(call stamp,bfi/cts.mk bfi/cts_sch
 	cp $(RESULTS)/4_2_cts_schedule.odb $@
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call stamp,bfi/route.mk bfi/grt_repair.tcl \
-  lib/fastroute.tcl)
+  lib/fastroute.tcl lib/diodes.tcl)
 	$(ORFS) do-5_1_grt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
@@ -103,11 +105,11 @@ eco_round = test -s $(2)/slow_1p08V_125C.spef && test -s $(2)/fast_1p32V_m40C.sp
   run RUN_SCRIPT=bfi/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
 $(ECO1)/6_1_fill.odb: $(RESULTS)/6_final.odb $(call stamp,bfi/eco.tcl lib/clocks.tcl \
-  lib/split_long_nets.tcl lib/diodes.tcl)
+  lib/split_long_nets.tcl lib/diodes.tcl lib/round.tcl)
 	$(call eco_round,eco1,$(ECO1_PARASITICS),base)
 
 $(REPAIRED)/6_1_fill.odb: $(ECO1)/6_final.odb $(call stamp,bfi/eco.tcl lib/clocks.tcl \
-  lib/split_long_nets.tcl lib/diodes.tcl)
+  lib/split_long_nets.tcl lib/diodes.tcl lib/round.tcl)
 	$(call eco_round,repaired,$(ECO_PARASITICS),eco1)
 
 $(ECO1)/6_final.odb: $(ECO1)/6_1_fill.odb
@@ -140,11 +142,11 @@ eco118_round = test -s $(2)/slow_1p08V_125C.spef && test -s $(2)/fast_1p32V_m40C
   run RUN_SCRIPT=bfi/eco118.tcl RUN_LOG_NAME_STEM=6_0_eco118
 
 $(ECO118_1)/6_1_fill.odb: $(REPAIRED)/6_final.odb $(call stamp,bfi/eco118.tcl lib/split_long_nets.tcl lib/diodes.tcl \
-  bfi/flow.sdc ../constraints/bfi_func.sdc)
+  lib/round.tcl bfi/flow.sdc ../constraints/bfi_func.sdc)
 	$(call eco118_round,eco118_1,$(ECO118_1_PARASITICS),repaired)
 
 $(ECO118)/6_1_fill.odb: $(ECO118_1)/6_final.odb $(call stamp,bfi/eco118.tcl lib/split_long_nets.tcl lib/diodes.tcl \
-  bfi/flow.sdc ../constraints/bfi_func.sdc)
+  lib/round.tcl bfi/flow.sdc ../constraints/bfi_func.sdc)
 	$(call eco118_round,eco118,$(ECO118_PARASITICS),eco118_1)
 
 $(ECO118_1)/6_final.odb: $(ECO118_1)/6_1_fill.odb
@@ -178,10 +180,28 @@ $(WORK)/lib/%.lib: $(KIT_LIB)/%.lib
 	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
 	grep -q 'max_capacitance : 0.064' $@
 
+# The router's antenna check and repair leave out the SRAM's own metal behind
+# its input pins, which the kit's LEF states in properties that they do not
+# read. The flow reads a copy whose gate areas carry it (lib/macro_lef.py).
+# The copy is replaced only when its content changes, so that the stages
+# after it do not rerun.
+$(WORK)/lib/%.lef: $(KIT_LEF)/%.lef $(call stamp,lib/macro_lef.py) | $(WORK)/macro_lef_bad.log
+	mkdir -p $(@D)
+	python3 lib/macro_lef.py $< $(KIT_LEF)/sg13g2_tech.lef $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# an SRAM input without its own cumulative ratio, on which the copy must fail
+$(WORK)/macro_lef_bad.log: $(call stamp,lib/macro_lef.py ../tests/cases/macro_lef_no_ratio.lef)
+	mkdir -p $(@D)
+	! python3 lib/macro_lef.py ../tests/cases/macro_lef_no_ratio.lef $(KIT_LEF)/sg13g2_tech.lef \
+	  $(WORK)/macro_lef_bad.lef > $@.new 2>&1
+	grep -q 'FAIL input A_ADDR\[0\] lacks' $@.new
+	mv $@.new $@
+
 # flow settings that the checks hold the design to
 SETTINGS = PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FUNC_SDC DIE_WIDTH DIE_HEIGHT \
   STREAM_GAP MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS
-$(WORK)/settings.tcl: bfi/config.mk bfi/synth.mk bfi/floorplan.mk bfi/place.mk bfi/route.mk bfi/finish.mk
+$(WORK)/settings.tcl: bfi/config.mk bfi/synth.mk bfi/floorplan.mk bfi/place.mk bfi/route.mk bfi/finish.mk $(SRAM_LEF)
 	mkdir -p $(@D)
 	$(ORFS) $(addprefix print-,$(SETTINGS)) | sed -n 's/^\([A-Z_]*\): \(.*\)$$/set env(\1) {\2}/p' > $@
 	test `wc -l < $@` -eq $(words $(SETTINGS))
@@ -228,7 +248,8 @@ MEASURE_LOG ?= $(WORK)/measure.log
 MEASURE = MEASURE_SDC=../constraints/bfi_func.sdc SRAM_VIEWS=$(WORK)/lib FLOW_HOME=$(FLOW_HOME) $(OPENROAD) measure.tcl
 measure: $(MEASURE_DESIGN) lib/clocks.tcl
 	MEASURE_DESIGN=$< $(if $(wildcard $(MEASURE_SPEF)/slow_1p08V_125C.spef), \
-	  MEASURE_SPEF_SLOW=$(MEASURE_SPEF)/slow_1p08V_125C.spef MEASURE_SPEF_FAST=$(MEASURE_SPEF)/fast_1p32V_m40C.spef) \
+	  MEASURE_SPEF_SLOW=$(MEASURE_SPEF)/slow_1p08V_125C.spef MEASURE_SPEF_FAST=$(MEASURE_SPEF)/fast_1p32V_m40C.spef \
+	  MEASURE_SPEF_TYP=$(MEASURE_SPEF)/typ_1p20V_25C.spef) \
 	  $(MEASURE) > $(MEASURE_LOG); status=$$?; cat $(MEASURE_LOG); exit $$status
 
 # the tree stage's database, before the macro clocks and the axi_clk balance
@@ -244,7 +265,7 @@ SLACK_DESIGN ?= $(REPAIRED)/6_final.odb
 SLACK_LOG ?= $(WORK)/slack.log
 slack_run = CORE_PERIOD=$(2) SLACK_CORNER=$$corner SLACK_DESIGN=$< SLACK_SDC=../constraints/bfi_$(1).sdc \
 	SLACK_SPEF=$(SLACK_PARASITICS)/$$view.spef SRAM_VIEWS=$(WORK)/lib FLOW_HOME=$(FLOW_HOME) \
-	$(OPENROAD) slack.tcl | sed -n "s/^slack /$(1) $(2) /p"
+	$(OPENROAD) slack.tcl | sed -n -e "s/^slack /$(1) $(2) /p" -e "s/^gate /$(1) $(2) gate /p"
 slack: $(SLACK_DESIGN) slack.tcl
 	{ for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
 	  corner=$${pair%%:*}; view=$${pair#*:}; \
@@ -253,7 +274,7 @@ slack: $(SLACK_DESIGN) slack.tcl
 	  $(call slack_run,func,8.474); \
 	  $(call slack_run,shift,40); \
 	done; } | tee $(SLACK_LOG)
-	test `grep -c '^[a-z]* [0-9.]* [a-z]* ' $(SLACK_LOG)` -eq 42
+	test `grep -v ' gate ' $(SLACK_LOG) | grep -c '^[a-z]* [0-9.]* [a-z]* '` -eq 48
 
 # The wire estimate (bfi/setRC.tcl) is fitted layer by layer to sign-off's
 # extraction of a routed base: this writes the fit and its table from the

@@ -10,7 +10,7 @@ SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 export SKIP_REPORT_METRICS = 1
 
 # libraries and corners
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_LEFS = $(WORK_HOME)/lib/$(SRAM).lef
 export ADDITIONAL_SLOW_LIBS = $(WORK_HOME)/lib/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(WORK_HOME)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(WORK_HOME)/lib/$(SRAM)_typ_1p20V_25C.lib

@@ -16,21 +16,9 @@ report_worst_slack -min
 report_tns
 
 # every pin of every net before the repair
+source [file join $::env(DESIGN_DIR) .. lib round.tcl]
 set block [ord::get_db_block]
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set terms {}
-    foreach it [$net getITerms] {
-      lassign [[$it getInst] getLocation] x y
-      lappend terms "[[$it getInst] getName]/[[$it getMTerm] getName]/[[[$it getInst] getMaster] getName]/$x/$y"
-    }
-    dict set pins [$net getName] [lsort $terms]
-  }
-  return $pins
-}
-set before [net_pins]
+set before [::round::net_pins]
 
 # axi_clk balance
 # The tree stage hung delay cells between the axi_clk port and its tree's root
@@ -89,28 +77,10 @@ for {set i 0} {$i < [llength $chain]} {incr i} {
 }
 puts [format "eco: axi_clk expected %+.3f ns from core_clk at slow" [expr {$gap - $best_removed}]]
 
-# The kit's fill cells are plain CORE cells, which remove_fillers leaves.
-set fill 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
-    odb::dbInst_destroy $inst
-    incr fill
-  }
-}
-puts "eco: $fill fill cells taken out"
-
 # repairs move no placed cell, and the macros stay LOCKED throughout
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked [$inst getName]
-  }
-}
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+set locked [::round::begin]
+set cells [llength [$block getInsts]]
 set_dont_use $::env(DONT_USE_CELLS)
-source [file join $::env(DESIGN_DIR) .. lib diodes.tcl]
 set diodes [::detach_diodes]
 puts "eco: [llength $diodes] antenna diodes off their nets for the repairs"
 repair_design_helper
@@ -118,37 +88,16 @@ repair_timing_helper
 source [file join $::env(DESIGN_DIR) .. lib split_long_nets.tcl]
 puts "eco: [::split_long_nets sg13g2_buf_8] long nets split"
 puts "eco: [::attach_diodes $diodes] antenna diodes back beside their gates"
-foreach name $locked {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
-}
+::round::unlock $locked
 detailed_placement
 check_placement
 
 # wires of the nets whose pins changed or moved
-set after [net_pins]
-set touched 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  incr touched
-}
-puts "eco: $touched nets to route again"
-
-global_route -end_incremental
-if {$touched} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-
-  # a reroute after diodes can break the rule on another net (run r10)
-  for {set pass 0} {$pass < 3 && [repair_antennas]} {incr pass} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-  }
-  check_antennas
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+set added [expr {[llength [$block getInsts]] - $cells}]
+set touched [::round::release_changed $before]
+puts "eco: $added cells added by the repairs, $touched nets to route again"
+lassign [::round::finish $touched $::env(REPORTS_DIR)/6_eco_drc.rpt] new_diodes violations
+puts "eco: $added cells added before routing and $new_diodes antenna diodes after"
 
 estimate_parasitics -global_routing
 puts "eco: after, with estimated parasitics on the new wires"

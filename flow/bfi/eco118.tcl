@@ -30,20 +30,8 @@ set cells {}
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
 }
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set terms {}
-    foreach it [$net getITerms] {
-      lassign [[$it getInst] getLocation] x y
-      lappend terms "[[$it getInst] getName]/[[$it getMTerm] getName]/[[[$it getInst] getMaster] getName]/$x/$y"
-    }
-    dict set pins [$net getName] [lsort $terms]
-  }
-  return $pins
-}
-set before [net_pins]
+source [file join $::env(DESIGN_DIR) .. lib round.tcl]
+set before [::round::net_pins]
 
 # The clock tree is frozen: every cell and net from a clock port down to the
 # registers' and macros' clock pins, the tree stage's macro and axi_clk delay
@@ -82,24 +70,9 @@ set tree [concat [dict values $tree_nets] [dict values $tree_insts]]
 foreach object $tree { $object setDoNotTouch 1 }
 puts "eco118: clock tree of [dict size $tree_insts] cells and [dict size $tree_nets] nets dont_touch"
 
-# The kit's fill cells are plain CORE cells, which remove_fillers leaves.
-set fill 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
-    odb::dbInst_destroy $inst
-    incr fill
-  }
-}
-puts "eco118: $fill fill cells taken out"
-
 # repairs move no placed cell
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-}
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+::round::begin
 set_dont_use $::env(DONT_USE_CELLS)
-source [file join $::env(DESIGN_DIR) .. lib diodes.tcl]
 set diodes [::detach_diodes]
 puts "eco118: [llength $diodes] antenna diodes off their nets for the repairs"
 
@@ -151,29 +124,10 @@ dict for {name data} $cells {
 foreach object $tree { $object setDoNotTouch 0 }
 
 # wires of the nets whose pins changed or moved
-set after [net_pins]
-set touched 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  incr touched
-}
+set touched [::round::release_changed $before]
 puts "eco118: cells added $added, removed $removed, resized $resized, moved $moved; nets to route again $touched"
-
-global_route -end_incremental
-if {$touched} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-
-  # a reroute after diodes can break the rule on another net (run r10)
-  for {set pass 0} {$pass < 3 && [repair_antennas]} {incr pass} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-  }
-  check_antennas
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+lassign [::round::finish $touched $::env(REPORTS_DIR)/6_eco_drc.rpt] new_diodes violations
+puts "eco118: cells added $added before routing and $new_diodes antenna diodes after"
 
 estimate_parasitics -global_routing
 report_round "after routing, estimated parasitics"

@@ -28,9 +28,12 @@ check_placement -verbose
 # antenna repair after the netlist changes; the stage's own runs before this
 # hook, and a repair after it stopped on an inconsistent parasitics state
 # (EST-0104)
+source [file join $::env(DESIGN_DIR) .. lib diodes.tcl]
+set diodes [::diode_count]
 repair_antennas -iterations $::env(GRT_ANTENNA_ITERS)
+puts "grt_repair: [expr {[::diode_count] - $diodes}] antenna diodes added"
 check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+puts "grt_repair: [check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log] antenna violations left"
 
 estimate_parasitics -global_routing
 puts "grt_repair: after"

@@ -26,26 +26,9 @@ if {![info exists ::env(MACRO_DIODE_PINS)] || [llength $::env(MACRO_DIODE_PINS)]
   error "macro_diode_eco: MACRO_DIODE_PINS is empty"
 }
 
-# The kit's fill cells are plain CORE cells, which remove_fillers leaves.
-set fill 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
-    odb::dbInst_destroy $inst
-    incr fill
-  }
-}
-puts "macro_diode_eco: $fill fill cells taken out"
-
-# Every placed cell is locked, so that only the diodes move into legal places.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked [$inst getName]
-  }
-}
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+# every placed cell is locked, so that only the diodes move into legal places
+source [file join $::env(DESIGN_DIR) .. lib round.tcl]
+set locked [::round::begin]
 
 set touched {}
 set index 0
@@ -76,21 +59,12 @@ foreach pin $::env(MACRO_DIODE_PINS) {
 }
 
 detailed_placement
-foreach name $locked { [$block findInst $name] setPlacementStatus PLACED }
+::round::unlock $locked
 check_placement
-foreach name $touched {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "macro_diode_eco: [llength $touched] nets to route again"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_macro_diode_drc.rpt -verbose 1
-set violations [check_antennas]
-puts "macro_diode_eco: check_antennas found $violations violations"
+
+puts "macro_diode_eco: [::round::release_nets $touched] nets to route again"
+lassign [::round::finish 1 $::env(REPORTS_DIR)/6_macro_diode_drc.rpt] new_diodes violations
 if {$violations != 0} { error "macro_diode_eco: $violations antenna violations after the reroute" }
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -11,7 +11,8 @@ export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # antenna repair after global routing (in bfi/grt_repair.tcl, after the
-# repair) and after detailed routing
+# repair) and after detailed routing; the SRAM's own metal behind its inputs
+# reaches the router's count through the flow's copy of its LEF
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export GRT_ANTENNA_ITERS = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

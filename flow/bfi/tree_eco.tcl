@@ -41,50 +41,18 @@ report_worst_slack -min
 source [file join $::env(DESIGN_DIR) .. lib tree_copy.tcl]
 set plans [::tree_copy::plan $far $group_um]
 
-# The kit's fill cells are plain CORE cells, which remove_fillers leaves.
-set fill 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
-    odb::dbInst_destroy $inst
-    incr fill
-  }
-}
-puts "tree_eco: $fill fill cells taken out"
-
-# Every placed cell is locked, so that only the copies move into legal places.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked [$inst getName]
-  }
-}
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+# every placed cell is locked, so that only the copies move into legal places
+source [file join $::env(DESIGN_DIR) .. lib round.tcl]
+set locked [::round::begin]
 
 lassign [::tree_copy::apply $plans] copies touched
 
 detailed_placement
-foreach name $locked { [$block findInst $name] setPlacementStatus PLACED }
+::round::unlock $locked
 check_placement
-foreach name $touched {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "tree_eco: [llength $touched] nets to route again besides the copies' own"
-global_route -end_incremental
-if {[llength $copies]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_tree_eco_drc.rpt -verbose 1
-  set violations [check_antennas]
-  puts "tree_eco: check_antennas returned '$violations'"
-  if {[repair_antennas]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_tree_eco_drc.rpt -verbose 1
-    check_antennas
-  }
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+
+puts "tree_eco: [::round::release_nets $touched] nets to route again besides the copies' own"
+::round::finish [llength $copies] $::env(REPORTS_DIR)/6_tree_eco_drc.rpt
 
 estimate_parasitics -global_routing
 puts "tree_eco: after, with estimated parasitics on the new wires"

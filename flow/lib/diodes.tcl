@@ -47,3 +47,11 @@ proc ::attach_diodes {guarded} {
   }
   return [llength $guarded]
 }
+
+proc ::diode_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} { incr count }
+  }
+  return $count
+}

@@ -1,7 +1,10 @@
 # The router's antenna figures of every net into an SRAM input, for
 # scripts/antenna_match.py: each macro's outline ('Macro: NAME XMIN YMIN XMAX
 # YMAX', um) and input pins ('Position: INST/PIN X Y', um), then
-# 'check_antennas -net NET -verbose' of each net.
+# 'check_antennas -net NET -verbose' of each net. On a database built with
+# the flow's copy of the SRAM's LEF, the ratios of an SRAM pin read higher
+# than the deck's by the factor that lib/macro_lef.py gives its gate area,
+# which scripts/antenna_match.py does not allow for.
 read_db $::env(MACRO_ANTENNA_DESIGN)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
