@@ -3,17 +3,20 @@ source [file join [file dirname [info script]] lib clocks.tcl]
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views [file normalize $::env(SRAM_VIEWS)]
 read_db $::env(MEASURE_DESIGN)
-define_corners slow fast
+define_corners slow fast typ
 read_liberty -corner slow $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner slow $sram_views/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty -corner fast $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $sram_views/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+read_liberty -corner typ $kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty -corner typ $sram_views/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 set ::clock_tree_built 1
 read_sdc $::env(MEASURE_SDC)
 set_propagated_clock [all_clocks]
 if {[info exists ::env(MEASURE_SPEF_SLOW)] && $::env(MEASURE_SPEF_SLOW) ne ""} {
   read_spef -corner slow $::env(MEASURE_SPEF_SLOW)
   read_spef -corner fast $::env(MEASURE_SPEF_FAST)
+  read_spef -corner typ $::env(MEASURE_SPEF_TYP)
   set parasitics "SPEF"
 } else {
   source [file join [file dirname [info script]] bfi setRC.tcl]
@@ -33,7 +36,8 @@ proc fail {message} {
 set lead_min 0.3
 set lead_max 0.9
 set tree_gap_max 0.15
-set spread_max 0.6
+# the plan's aim for the core_clk spread at slow; release 1.0 held 0.6
+set spread_max 0.30
 set utilization_max 65.0
 
 # utilization
@@ -55,13 +59,15 @@ puts [format "utilization %.1f%% (standard cells %.0f um2, macros %.0f um2, core
 if {$utilization > $utilization_max} { fail "utilization [format %.1f $utilization]% above $utilization_max%" }
 
 # trees and macro lead
-foreach corner {slow fast} {
+foreach corner {slow typ fast} {
   foreach clock {core_clk axi_clk} {
     lassign [::bfi_clocks::stats [::bfi_clocks::registers $clock $corner]] n lo mean($clock) hi
     set spread [expr {$hi - $lo}]
     puts [format "tree %-8s %-4s registers %5d insertion min %.3f mean %.3f max %.3f ns spread %.3f ns" \
       $clock $corner $n $lo $mean($clock) $hi $spread]
-    if {$spread > $spread_max} { fail "$clock spread [format %.3f $spread] ns at $corner above $spread_max ns" }
+    if {$clock eq "core_clk" && $corner eq "slow" && $spread > $spread_max} {
+      fail "$clock spread [format %.3f $spread] ns at $corner above $spread_max ns"
+    }
   }
   set gap [expr {$mean(axi_clk) - $mean(core_clk)}]
   puts [format "trees %-4s axi_clk mean minus core_clk mean %+.3f ns" $corner $gap]

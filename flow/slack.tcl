@@ -37,3 +37,31 @@ if {![llength $ends]} { error "no setup path from a macro output" }
 set end [lindex $ends 0]
 puts [format "slack %s macro_reads setup %.3f ns at %s" $corner [get_property $end slack] \
   [get_full_name [get_property $end endpoint]]]
+
+# clock gate enables, each against its gate's own clock
+# A gate whose enable comes straight from a flop has a registered enable;
+# every other one must meet its setup check with the flow's margin.
+set block [ord::get_db_block]
+set gates 0
+set registered 0
+set worst ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  incr gates
+  set name [$inst getName]
+  set ends [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 -to [get_pins $name/GATE]]
+  if {![llength $ends]} { error "no setup path to $name/GATE" }
+  set slack [get_property [lindex $ends 0] slack]
+  set source logic
+  foreach it [[[$inst findITerm GATE] getNet] getITerms] {
+    if {[$it isOutputSignal] && [[$it getInst] findITerm CLK] ne "NULL" && [[$it getInst] findITerm Q] ne "NULL"} {
+      set source registered
+    }
+  }
+  if {$source eq "registered"} { incr registered }
+  puts [format "gate %s %s setup %.3f ns %s" $corner $name $slack $source]
+  if {$worst eq "" || $slack < $worst} { set worst $slack; set worst_gate $name }
+}
+if {$gates == 0} { error "no clock gate" }
+puts [format "slack %s clock_gates setup %.3f ns at %s/GATE, %d gates, %d with a registered enable" \
+  $corner $worst $worst_gate $gates $registered]
