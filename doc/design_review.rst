@@ -3,6 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work started, by
 readers who had no part in it, and a second review of the plan followed.
+Rows R16 to R20 are the review of release 1.1 (clock tree and power).
 Each row gives the failing case that was shown, its severity, the fix that the
 specification now carries or the reason for none, and the test or run that
 covers it.
@@ -150,3 +151,51 @@ Every row has its test or run; none is pending.
        and every flop of the domain is reset from their output.
      - ``scripts/check_resets.py``; ``test=coef`` (coefficients survive a core
        reset during engine traffic)
+   * - R16
+     - A tree of about 12 mW leaves the base near its 62.0 mW power aim, and the
+       slower clock edges of a lighter tree can add as much register internal
+       power; gating chosen after the tree build needs a new synthesis, scan
+       stitch and tree, which discards the build.
+     - high
+     - The gated registers are chosen from release 1.0's power table before any
+       build (the plan, Clock gates), and the tree holds the gates at its leaf
+       level (the plan, Clock tree); the base is rebuilt once.
+     - Power table of release 1.0 and of each build, by group and unit
+       (runs r16 and r18, ``make -C flow -f power.mk power-table``)
+   * - R17
+     - A synthesized gate fed by raw enable logic is checked against its own
+       clock, which leads its registers; at 8.474 ns the base had +0.102 ns,
+       and in ``eco118`` the gate is a frozen tree cell.
+     - high
+     - The capture flops' gates have a registered enable; every other new gate
+       must meet its setup check at 8.474 ns with the flow's 0.1 ns margin on
+       the base database before the ``eco118`` rounds.
+     - ``make -C flow slack`` lists each gate's setup slack at both periods
+       (run r18)
+   * - R18
+     - The SRAM's own Metal2 behind each input adds to every one of its 2,330
+       input nets, and each rebuild and round reroutes them, so diodes at the
+       eight pins of run r15 do not cover the next layout.
+     - medium
+     - The flow reads a copy of the SRAM's LEF whose input gate areas carry the
+       pin's own metal ratio (``flow/lib/macro_lef.py``), so the router's check
+       and repair count it after global routing, after detailed routing and in
+       every round.
+     - Stricter antenna deck with 0 markers on both final GDS (run r20)
+   * - R19
+     - The ECO size goal of 2,224 was 3% of run r09's instances; a base with
+       fewer tree buffers makes it more than 3%.
+     - medium
+     - ``eco_cells`` is 3% of the new base's placed instances, fill aside,
+       recomputed after each rebuild, with its derivation beside it.
+     - ``signoff/bfi_eco118.toml`` goal against the base's count (run r19)
+   * - R20
+     - The kit's extra DRC groups (up to 6 h 19 min) started as soon as a GDS
+       existed ran on databases that sign-off could still reject, and a
+       ``--release`` run was lost to memory beside them.
+     - medium
+     - A GDS's extra groups start only after its whole ``--record`` run and
+       both antenna decks pass, with at most one sign-off run beside them.
+     - Deck record with each group's start against the sign-off run's end
+       (run r20)
+

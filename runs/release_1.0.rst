@@ -2,8 +2,10 @@ Release 1.0
 ===========
 
 Both revisions of ``bfi`` as handed to chip integration: the base at
-8.771 ns (run r10) and ``eco118`` at 8.474 ns (run r11), from the commit that
-holds this record. The files are the views that ``make views`` and ``make
+8.771 ns (run r10) and ``eco118`` at 8.474 ns (run r11). The release builds
+from commit 1c8e242 (the flow, constraints and sign-off configuration of
+runs r10 and r11; later commits up to fae0b70 add records, own checks and trial
+scripts, and change no stage of the build). The files are the views that ``make views`` and ``make
 views-eco118`` write from the final databases (``repaired`` and ``eco118``);
 they are build outputs and are not committed.
 
@@ -78,3 +80,8 @@ their wall-clock times add up as follows:
 
 About 3 h 12 min in all. Each repair round spends about nine minutes on
 antenna passes that find nothing (README, weaknesses).
+
+Run r14 then ran ``make signoff`` in one piece from a clean checkout of
+1c8e242: exit status 0 in 3 h 5 min, both whole sign-off runs SIGNOFF PASS
+with the figures above, and every final database the same file as the
+signed-off one (runs/r14_clean_build.rst).
