@@ -19,6 +19,11 @@ include tests/scan/scan.mk
 .PHONY: test model-test vectors-check unit bench mutants flow place early flow-checks reset-check \
   functional physical image
 
+# power table against bad inputs, with no build
+.PHONY: power-table-bad
+power-table-bad:
+	$(MAKE) -C flow -f power.mk power-table-bad
+
 # the continuous integration command; the flow starts first and the functional
 # checks share the other job slots
 test:
@@ -27,7 +32,8 @@ test:
 
 functional: model-test vectors-check unit fourstate fourstate-bad bench mutants
 
-physical: place early flow-checks reset-check scan-shift scan-shift-bad lyrdb-count-bad antenna-match-bad
+physical: place early flow-checks reset-check scan-shift scan-shift-bad lyrdb-count-bad antenna-match-bad \
+  power-table-bad
 
 # reference model and its vectors
 model-test:
