@@ -81,6 +81,11 @@ puts [format "eco: axi_clk expected %+.3f ns from core_clk at slow" [expr {$gap 
 set locked [::round::begin]
 set cells [llength [$block getInsts]]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# clock gates over the clock slew limit
+source [file join $::env(DESIGN_DIR) .. lib gate_split.tcl]
+puts "eco: [::split_slow_gates 0.20] clock gates halved"
+
 set diodes [::detach_diodes]
 puts "eco: [llength $diodes] antenna diodes off their nets for the repairs"
 repair_design_helper
