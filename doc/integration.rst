@@ -36,25 +36,63 @@ not to the block's registers.
 Both clocks carry 250 ps of setup and 50 ps of hold uncertainty in the block's
 constraints.
 
-The clock trees are the same in both revisions.
+The clock trees are the same in both revisions of a release, and release 1.1
+changes them: its tree is seven levels deep with clock gates at the leaf
+level, where release 1.0 had 16 to 19 levels of repeaters.
 At the block's clock ports the top sees these insertion delays to the
-registers (run r10, sign-off's parasitics):
+registers, mean (min to max) in ns, with sign-off's parasitics of each base
+(runs r10 and r18). The top rebalances its own tree to the 1.1 figures.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - slow, mean (min to max)
-     - fast, mean (min to max)
+     - corner
+     - release 1.0
+     - release 1.1
    * - ``core_clk``
-     - 3.095 ns (2.853 to 3.408)
-     - 1.398 ns (1.289 to 1.560)
+     - slow
+     - 3.095 (2.853 to 3.408)
+     - 2.185 (1.832 to 2.438)
+   * - ``core_clk``
+     - typical
+     - 2.000 (1.846 to 2.216)
+     - 1.389 (1.152 to 1.543)
+   * - ``core_clk``
+     - fast
+     - 1.398 (1.289 to 1.560)
+     - 0.935 (0.772 to 1.040)
    * - ``axi_clk``
-     - 3.043 ns (3.027 to 3.058)
-     - 1.296 ns (1.285 to 1.309)
+     - slow
+     - 3.043 (3.027 to 3.058)
+     - 2.148 (2.049 to 2.209)
+   * - ``axi_clk``
+     - typical
+     - 1.915 (1.902 to 1.929)
+     - 1.332 (1.270 to 1.369)
+   * - ``axi_clk``
+     - fast
+     - 1.296 (1.285 to 1.309)
+     - 0.873 (0.833 to 0.895)
 
-Each macro's ``A_CLK`` leads the ``core_clk`` register mean by 0.466 to 0.698
-ns at the slow corner and 0.189 to 0.338 ns at the fast corner.
+In release 1.1 each macro's ``A_CLK`` leads the ``core_clk`` register mean by
+0.447 to 0.816 ns at the slow corner and 0.165 to 0.322 ns at the fast
+corner (release 1.0: 0.466 to 0.698 and 0.189 to 0.338 ns).
+
+Power with the workload at the typical corner, from sign-off's power check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - release 1.0
+     - release 1.1
+   * - base, 8.771 ns
+     - 77.5 mW (run r10)
+     - 58.7 mW (run r18)
+   * - ``eco118``, 8.474 ns
+     - 80.2 mW (run r11)
+     - see runs/r19_eco118_1.1.rst
 
 Resets
 ------

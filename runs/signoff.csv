@@ -1,18 +1,18 @@
 name,figure,value
 bfi,bench_block_cycles,22843
-bfi,cell_area_um2,1.10723e+06
+bfi,cell_area_um2,1.07054e+06
 bfi,core_area_um2,4.85799e+06
 bfi,die_area_um2,4.97062e+06
-bfi,excepted_endpoints,12868
+bfi,excepted_endpoints,12850
 bfi,exceptions,8
-bfi,hold_slack_ns,0.051223
+bfi,hold_slack_ns,0.049948
 bfi,max_delays_ns,15
 bfi,period_ns,8.771
-bfi,power_mw,77.5025
-bfi,setup_slack_ns,0.467949
-bfi,synth_cells,127298
-bfi,timed_endpoints,40737
-bfi,wire_length_um,4.60489e+06
+bfi,power_mw,58.657
+bfi,setup_slack_ns,0.021518
+bfi,synth_cells,119629
+bfi,timed_endpoints,44217
+bfi,wire_length_um,4.65571e+06
 bfi-eco118,bench_block_cycles,22843
 bfi-eco118,cell_area_um2,1.10727e+06
 bfi-eco118,core_area_um2,4.85799e+06
