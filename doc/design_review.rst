@@ -8,7 +8,9 @@ Each row gives the failing case that was shown, its severity, the fix that the
 specification now carries or the reason for none, and the test or run that
 covers it.
 Testbench runs are named by their plusargs (``test=workload`` and so on).
-Every row has its test or run; none is pending.
+Every row has its test or run. R18's test is not met on release 1.1: the
+stricter antenna copy finds no SRAM input but one standard-cell input on the
+base and two on ``eco118`` (run r20).
 
 .. list-table::
    :header-rows: 1

@@ -92,7 +92,7 @@ Power with the workload at the typical corner, from sign-off's power check:
      - 58.7 mW (run r18)
    * - ``eco118``, 8.474 ns
      - 80.2 mW (run r11)
-     - see runs/r19_eco118_1.1.rst
+     - 60.7 mW (run r19)
 
 Resets
 ------
@@ -234,19 +234,16 @@ Antennas
 --------
 
 The kit's antenna deck finds no marker on the GDS of either revision, and
-the router's antenna check (which reads the SRAM's LEF antenna values)
-passes both (run r15).
-A stricter reading, in which a driver protects a gate only from the layer
-where it joins, flags eight SRAM input gates of the block at cumulative
-ratios of 200.9 to 240.1 against 200, the same on both revisions:
-``A_ADDR[1]``, ``A_ADDR[4]``, ``A_ADDR[5]``, ``A_ADDR[7]``, ``A_DIN[33]`` and
-``A_DIN[50]`` of ``u_spectra_b0``, ``A_DIN[58]`` of ``u_spectra_b3`` and
-``A_DIN[10]`` of ``u_spectra_a0``.
-The SRAM's own Metal2 behind each pin makes the difference.
-Should the SoC's antenna check read the stricter way, a diode beside each of
-these pins clears them (``make -C flow macro-diode`` and
-``make -C flow macro-diode-round``, run r15).
-That change is not in the released databases.
+the router's antenna check passes both.
+In release 1.1 the flow reads a copy of the SRAM's LEF whose input gate areas
+carry each pin's own metal, so the router counts the SRAM's Metal2 behind its
+inputs and repairs those nets; run r15's eight SRAM input gates are gone.
+A stricter reading of the rule, in which a driver protects a gate only from
+the layer where it joins, flags one standard-cell input on the base, at a
+cumulative ratio of 200.57 against 200 at (371.1, 867) um, the same input and
+one more at (3298.9, 972.8) um (201.35) on ``eco118``, and no SRAM input
+(run r20). Should the SoC's antenna check read the stricter way, a diode at
+each of these inputs clears it.
 
 What the SoC provides
 ---------------------

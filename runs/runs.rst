@@ -173,9 +173,59 @@ committed unchanged after those runs.
      - kit deck 0 on both; stricter copy 8 SRAM gates on each, 0 on the trial
      - 1.107
      - r15_antenna_decks.rst
+   * - r16
+     - fae0b70 rebuilt in a clone
+     - release 1.0 to both final databases; power table
+     - as r10 and r11
+     - 0
+     - as r10 and r11
+     - 0
+     - not read
+     - 1.107
+     - r16_power.rst
+   * - r17
+     - 733521f to e3d5b3d, tree stage only
+     - clock tree and gating trials on two placements
+     - +0.14 (tree stage, estimate)
+     - 0
+     - not read
+     - not run
+     - not run
+     - not read
+     - r17_tree_trials.rst
+   * - r18
+     - 733521f to d20fb44
+     - release 1.1 base to GDS, two rounds, whole sign-off
+     - +0.022 (extracted)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - router 0, kit deck 0; one capacitance pin over
+     - 1.071
+     - r18_base_1.1.rst
+   * - r19
+     - d20fb44 and the sign-off configuration of 419f589
+     - release 1.1 ``eco118`` rounds and whole sign-off
+     - +0.155 at 8.474 (extracted)
+     - 0
+     - +0.048 (fast)
+     - not run
+     - router 0, kit main rules 0
+     - 1.071
+     - r19_eco118_1.1.rst
+   * - r20
+     - the GDS of r18 and r19
+     - the kit's antenna deck and the stricter copy
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - kit deck 0 on both; stricter copy 1 standard-cell gate on the base, 2 on eco118, no SRAM input
+     - not read
+     - r20_decks.rst
 
-``bfi_final.png`` is the routed layout of r10 (``make -C flow image-final``),
-and ``bfi_congestion.png`` its global-route congestion (``make -C flow
+``bfi_final.png`` is the routed layout of r18 (``make -C flow image-final``),
+and ``bfi_congestion.png`` the global-route congestion of r10 (``make -C flow
 congestion``).
 ``bfi_place.png`` is the picture of r05, written by ``make -C flow image``
 (``flow/lib/picture_dump.tcl`` and ``flow/lib/picture.py``).

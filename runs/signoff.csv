@@ -14,17 +14,17 @@ bfi,synth_cells,119629
 bfi,timed_endpoints,44217
 bfi,wire_length_um,4.65571e+06
 bfi-eco118,bench_block_cycles,22843
-bfi-eco118,cell_area_um2,1.10727e+06
+bfi-eco118,cell_area_um2,1.0708e+06
 bfi-eco118,core_area_um2,4.85799e+06
 bfi-eco118,die_area_um2,4.97062e+06
-bfi-eco118,eco_cells,1
-bfi-eco118,excepted_endpoints,12868
+bfi-eco118,eco_cells,49
+bfi-eco118,excepted_endpoints,12850
 bfi-eco118,exceptions,8
-bfi-eco118,hold_slack_ns,0.037657
+bfi-eco118,hold_slack_ns,0.048114
 bfi-eco118,max_delays_ns,15
 bfi-eco118,period_ns,8.474
-bfi-eco118,power_mw,80.228
-bfi-eco118,setup_slack_ns,0.17222
-bfi-eco118,synth_cells,127298
-bfi-eco118,timed_endpoints,40737
-bfi-eco118,wire_length_um,4.60401e+06
+bfi-eco118,power_mw,60.7092
+bfi-eco118,setup_slack_ns,0.154564
+bfi-eco118,synth_cells,119629
+bfi-eco118,timed_endpoints,44217
+bfi-eco118,wire_length_um,4.65489e+06

@@ -4,55 +4,59 @@
 It forms 256-sample overlap-save blocks from a 16-element stream, runs range FFTs, the matched filter of both bands, spatial FFTs and inverse range FFTs in place in two sets of spectra banks, and sends 16 beams of 96 range samples per band to image formation.
 Two revisions ship: the base at 114 MHz, and `eco118` at 118 MHz, made from the routed base database by timing ECO rounds with no RTL change.
 
-![bfi after routing, run r10: macros tan with their pin edges green, standard cells grey](runs/bfi_final.png)
+![bfi after routing, run r18: macros tan with their pin edges green, standard cells grey](runs/bfi_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with the interface in [doc/interface.rst](doc/interface.rst), the integration notes are in [doc/integration.rst](doc/integration.rst), and the review findings and their tests are in [doc/design_review.rst](doc/design_review.rst).
 
+## Releases
+
+| release | commit it builds from | base (8.771 ns) | `eco118` (8.474 ns) | record |
+|---|---|---|---|---|
+| 1.0 | 1c8e242 | signed off, run r10 | signed off, run r11 | runs/release_1.0.rst |
+| 1.1 | see runs/release_1.1.rst | **not signed off**: whole run r18 fails on one capacitance pin | **signed off**: whole run r19 SIGNOFF PASS | runs/release_1.1.rst |
+
+Release 1.1 designs the clock tree again and takes its power out.
+Synthesis gates every group of eight or more enable flops (45 new gates), the SRAM capture flops load only after a read on a registered enable, every gate is copied to the leaf level of an H-tree built on the two root nets, and the base is 58.7 mW with the workload against 77.5 mW in release 1.0 (run r18).
+The SRAM's own metal behind each input now reaches the router's antenna count through a copy of its LEF, so the flow repairs what run r15's stricter deck found.
+Release 1.0 stays buildable from commit 1c8e242 (runs/release_1.0.rst).
+
 ## Status
 
-The base revision is **signed off at 114 MHz**: the whole `signoff run signoff/bfi.toml --record` of run r10 ended SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels, faults and record have nothing to judge), and no row is pending.
-Run r10 rebuilt the base from synthesis on with a wire estimate fitted to sign-off's extraction and a new clock tree stage: the routed base missed setup by 0.02 ns before its two repair rounds (0.74 ns on r09), and every macro's clock now leads its registers by 0.466 to 0.698 ns at the slow corner.
-`signoff run signoff/bfi.toml --release` on the same database also ended SIGNOFF PASS (30 checks; the kit's extra DRC rules are left out of a release of over 10,000 cells and were run apart, see below).
+Release 1.1, base (run r18): the whole `signoff run signoff/bfi.toml --record` ended SIGNOFF FAIL with 28 checks passed and one failed: `electrical`, where `_179332_/Y` (an `sg13g2_inv_1` at the end of a long net) drives 306.1 fF at slow against its 300 fF limit. The last base round repairs with the extraction of the database before it, and no round follows it; the row stands in signoff/pending. Every other check passes, the power goal of at most 62.0 mW among them. `--release` was not run on it, since a release needs every check to pass.
 
-The `eco118` revision is **signed off at 118 MHz**: the whole `signoff run signoff/bfi_eco118.toml --record` of run r11 ended SIGNOFF PASS (30 checks passed, `frozen` among them: logic, pins, pin order, outline and clock tree unchanged since the base database; rebuilt, levels, faults and record have nothing to judge). `signoff run signoff/bfi_eco118.toml --release` on the same database also ended SIGNOFF PASS (31 checks).
-The base database already met 8.474 ns (+0.102 ns at slow in the own slack script), so the two scripted ECO rounds found no setup or hold miss at the flow's margins; the second split one long net (one `sg13g2_buf_8`), and the antenna repair added four diodes.
-The ECO started from the final base database of run r10 (variant `repaired`), built with the flow of commit c2464c7; the base netlist is frozen from it.
+Release 1.1, `eco118` (run r19): the whole `signoff run signoff/bfi_eco118.toml --record` ended **SIGNOFF PASS** (30 checks passed, `frozen` among them: logic, pins, pin order, outline and clock tree unchanged since the base database), with the power goal of at most 64.2 mW and the ECO size goal of at most 2,135 cells (3% of the new base). The two scripted rounds took the base from -0.275 ns at 8.474 ns to +0.155 ns with 3 cells added, 30 resized and 16 moved. The ECO starts from the 1.1 base, whose one capacitance pin the `eco118` rounds repaired on their own database. `--release` on it was started at the end of the session; runs/release_1.1.rst says how far it got.
 
-RTL freeze: the RTL was frozen at commit d528ba5. One change followed, at 1184eee, with its reason from the `rtl` check of run r08 and the timing of r07 and r08: each 16 x 16 product is now taken as two 16 x 8 products (same latency, same results). The netlist of the base is frozen from run r10 on.
+RTL: one change since release 1.0, in `bfi_sram_512x64`: the capture flops load in the cycle after a read (`read_q`) and hold otherwise, with the power table of run r16 as its reason. The macro changes `A_DOUT` only on a read, so the flops hold the same values; the bench, coverage, mutants and the proofs of netlist against RTL pass on it.
 
-| target | required | base, run r10 | `eco118`, run r11 | source |
-|---|---|---|---|---|
-| block cycles, set swap to last beat | at most 24,000 | 22,843 | same RTL | testbench `+test=workload` in `signoff` bench |
-| cells at synthesis | 62,000 planned ceiling, 1.5 times that for `size` | 61,303 logic cells, 6,316 registers | same netlist | `signoff` size |
-| placed cells (fill aside) | | 73,488, 1.107 mm2 | 73,493, 1.107 mm2 | `signoff` placement figures |
-| utilization, standard cells after scan and macros over the core | 52% at the outline, within 3 points | 53.7% | 53.7% | `flow/measure.tcl` |
-| die | at most 4,971,000 um2 (goal), about 3:1 | 3833.76 x 1296.54 um, 4,970,623 um2 | same outline | `signoff` goals |
-| `core_clk` period | 8.771 ns base, at most 8.474 ns `eco118` | 8.771 ns | 8.474 ns | `signoff` goals |
-| setup WNS, func, slow corner | 0 | +0.468 ns | +0.172 ns | `signoff` slack |
-| setup WNS, func, typical and fast corners | 0 | +2.253 ns typical, +3.205 ns fast | +1.998 ns typical, +2.940 ns fast | `signoff` slack |
-| hold WNS, func, slow, typical and fast corners | 0 | +0.100, +0.071, +0.051 ns | +0.106, +0.074, +0.038 ns | `signoff` slack |
-| shift mode (25 MHz) | 0 | setup +5.223 ns, hold +0.051 ns | setup +5.217 ns, hold +0.038 ns | `signoff` slack |
-| slew, capacitance, fanout, antenna | Liberty and SDC limits, kit rules | met at every corner | met at every corner | `signoff` electrical, antenna |
-| router DRC, kit DRC main rules, LVS | 0, 0, clean | 0, 0 markers, pass (macros black boxes) | 0, 0 markers, pass | `signoff` routing, drc, lvs |
-| kit's extra DRC rules and density rules | kit rules; density filled by the SoC top | every group of the extra rules 0 markers (front-end group 2 h 54 min, LU.c/LU.c1 6 h 19 min on one core each); density rules fail without fill (Activ 29.6%, Metal1 to Metal5 11.5 to 25.8%, TopMetal1 5.7%) | every group 0 markers (LU.c/LU.c1 5 h 56 min); density as the base | `signoff run signoff/bfi_decks.toml --only drc`, run r13 |
-| kit's antenna deck on the GDS | kit rules | 0 markers | 0 markers | `make antenna-deck`, run r15 |
-| final netlist against the RTL | every register and macro input | proved (6 of 6 items) | proved (6 of 6 items) | `signoff` rtl |
-| IR drop | at most 3% | 0.112% (1.35 mV), at 77.5 mW | 0.116% (1.39 mV), at 80.2 mW | `signoff` ir and power |
-| clock trees | own limits: spread 0.6 ns, `axi_clk` within 0.15 ns of `core_clk` | `core_clk` spread 0.556 ns slow; `axi_clk` -0.052 ns slow, -0.102 ns fast | `core_clk` spread 0.555 ns slow; `axi_clk` -0.044 ns slow, -0.100 ns fast | `flow/measure.tcl` |
-| macro clock lead (R9) | own limit 0.3 to 0.9 ns at slow | 0.466 (`u_spectra_b3`) to 0.698 ns; macro input hold +0.100 ns slow, +0.056 ns fast | 0.466 to 0.698 ns; macro input hold +0.106 ns slow, +0.057 ns fast | `flow/measure.tcl`, `flow/slack.tcl` |
-| slack per clock at 8.474 ns (R8, R12) | | `core_clk` +0.102 ns, `axi_clk` +3.018 ns, macro inputs +0.890 ns (base database) | `core_clk` +0.172 ns, `axi_clk` +3.026 ns, macro inputs +1.004 ns, macro reads +0.606 ns | `flow/slack.tcl` |
-| ECO size | at most 2,224 cells added, resized and moved (goal) | start | 1 added, 0 resized, 0 moved (159 nets rerouted as sign-off counts them) | `signoff` frozen |
-| frozen macros and grid | unchanged | start | pass (10 macros, 82,181 grid shapes); fails on a moved macro and a cut strap | `flow/check_frozen.tcl` |
-| mutants | 85% of 30, 70% of 20 | 90% and 95% (survivors 10, 20, 28, 106) | same RTL | `signoff` mutants |
-| coverage, in CI | 90% lines and branches | 100%, 100% | same RTL | `signoff` coverage |
-| gate-level simulation | every run | 24 of 24 | 24 of 24 | `signoff` gatesim |
-| reset structure, scan shift | own checks | pass (6,316 flops), all 8 chains | pass (6,316 flops), all 8 chains | `scripts/check_resets.py`, tests/scan |
+| target | required | 1.0 base, r10 | 1.1 base, r18 | 1.0 `eco118`, r11 | 1.1 `eco118`, r19 | source |
+|---|---|---|---|---|---|---|
+| block cycles, set swap to last beat | at most 24,000 | 22,843 | 22,843 | same RTL | same RTL | testbench `+test=workload` |
+| power, workload, typical | 1.1 aims: at most 62.0 mW base, 64.2 mW `eco118` (goals) | 77.503 mW | 58.657 mW | 80.228 mW | 60.709 mW | `signoff` power |
+| clock tree cells' power | 1.1 aim at most 12 mW | 27.905 mW | 16.678 mW (aim missed) | 28.891 mW | 17.263 mW | `make -C flow -f power.mk power-table` |
+| register clock pins' power | | 16.977 mW | 9.376 mW | 17.574 mW | 9.705 mW | same |
+| placed cells (fill and macros aside) | | 73,488 | 71,183 | 73,493 | 71,208 | `signoff` placement |
+| die | at most 4,971,000 um2 (goal) | 4,970,623 um2 | same outline | same | same | `signoff` goals |
+| setup WNS, func, slow | 0 | +0.468 ns | +0.022 ns | +0.172 ns | +0.155 ns | `signoff` slack |
+| hold WNS, func, fast | 0 | +0.051 ns | +0.050 ns | +0.038 ns | +0.048 ns | `signoff` slack |
+| slew, capacitance, fanout | Liberty and SDC limits | met | one pin at 306.1 fF of 300 | met | met | `signoff` electrical |
+| clock-pin slew at typical | at most 150 ps | met | 130.1 ps | met | 134.3 ps | `signoff` clocks |
+| router DRC, kit DRC main rules, LVS, antenna | 0, 0, clean, 0 | pass | pass | pass | pass | `signoff` routing, drc, lvs, antenna |
+| IR drop | at most 3% | 0.112% | 0.108% | 0.116% | 0.112% | `signoff` ir |
+| final netlist against the RTL | every register and macro input | proved | proved (6 of 6) | proved | proved (6 of 6) | `signoff` rtl |
+| `core_clk` mean insertion at slow | 1.1 aim at most 2.5 ns | 3.095 ns | 2.185 ns | same tree | same tree | `flow/measure.tcl` |
+| `core_clk` spread at slow | 1.1 aim at most 0.30 ns | 0.556 ns | 0.606 ns (aim missed) | 0.555 ns | 0.578 ns (aim missed) | `flow/measure.tcl` |
+| `axi_clk` mean against `core_clk` | within 0.15 ns | -0.052 ns | -0.038 ns | -0.044 ns | -0.045 ns | `flow/measure.tcl` |
+| macro clock lead at slow | 0.3 to 0.9 ns | 0.466 to 0.698 ns | 0.447 to 0.816 ns | 0.466 to 0.698 ns | 0.451 to 0.817 ns | `flow/measure.tcl` |
+| clock gate enables at 8.474 ns (R17) | at least the flow's 0.1 ns | | +0.391 ns worst of 1,729 gates | | +0.401 ns | `flow/slack.tcl` |
+| kit's antenna deck, stricter copy | 0 markers | 0, 8 gates | 0; stricter copy 1 standard-cell gate at 200.57, no SRAM input (run r20) | 0, 8 gates | 0; stricter copy 2 standard-cell gates at 200.57 and 201.35, no SRAM input (run r20) | `make antenna-deck` |
+| kit's extra DRC groups | 0 markers | 0 (run r13) | not run (R20: the whole run did not pass) | 0 (run r13) | not run (R20) | `signoff/bfi_decks.toml` |
+| ECO size | 3% of the base's placed cells (goal) | | | 1 of 2,224 | 49 (3 added, 30 resized, 16 moved) of 2,135 | `signoff` frozen |
+| mutants | 85% of 30, 70% of 20 | 90%, 95% | 90%, 95% (survivors 10, 28, 31, 107) | same RTL | same RTL | `signoff` mutants |
+| reset structure, scan shift | own checks | pass, 8 chains | pass (6,320 flops), 8 chains | pass | pass (6,320 flops), 8 chains | `scripts/check_resets.py`, tests/scan |
 
-Each figure names its source; `signoff` rows come from the whole `signoff run --record` of each revision (runs/signoff.csv), the own checks from the same databases with sign-off's parasitics.
-Run r10 is the rebuild of the base from synthesis on, with the flow and constraints of commit c2464c7 (runs/r10_correlated_estimate.rst); its final database (variant `repaired`) is the start of `eco118`.
-Run r11 is the `eco118` rounds on that database, with the flow of the same commit and the sign-off configuration of 1d889c0 (runs/r11_eco118.rst).
-Both runs used eight threads in the flow.
-Run r12 (clock tree trials, commit d63ab78, trial c2 at 12155a8) changed neither signed-off database; run r13 ran the kit's extra DRC rules on the GDS of runs r10 and r11; run r14 rebuilt both revisions from a clean checkout of 1c8e242 with the same databases and figures. Run r15 read both GDS with the kit's antenna deck and a stricter copy, and tried a diode fix on a copy of the base.
+Each figure names its run; `signoff` rows come from the whole `--record` run of each revision (runs/signoff.csv), the own checks from the same databases with sign-off's parasitics.
+Release 1.0's figures are those of runs r10 and r11; run r16 rebuilt release 1.0 from its commit to the same 77.503 mW and 80.228 mW and gave its power table.
+Release 1.1's runs used the flow of commits 733521f to d20fb44 with eight threads: run r17 (tree trials at the tree stage), r18 (base), r19 (`eco118`), r20 (decks).
 
 ## Sample rate
 
@@ -66,35 +70,39 @@ A block takes 192 new samples on each element.
 
 ## Closed and open
 
-Closed:
-- specification, interface, integration notes, review table, reference and schedule models, vectors;
-- RTL of every unit, the testbench, coverage in CI;
-- outline derived from the measured cell area and frozen (doc/plan.rst, run r06), with the locked die-area goal;
-- flow to GDS with restartable stages that rerun on a change of their inputs' content (`make -C flow place dplace cts grt route final gds eco1 repaired eco118_1 eco118`): a wire estimate fitted layer by layer to sign-off's extraction (`flow/lib/rc_correlate.py`, `flow/bfi/setRC.tcl`), register trees with each `A_CLK` hung on a chosen tree net with up to three delay cells, `axi_clk` balanced to `core_clk` with delay cells, a repair after global routing, and scripted repair rounds on the routed database with sign-off's parasitics;
-- whole sign-off of both revisions, and `--release` of each (see the status);
-- own checks on both final databases: reset structure, scan shift through all 8 chains, clock measurements with every macro's lead, slack per clock at 8.771 and 8.474 ns, and for `eco118` the frozen macros and grid (`flow/check_frozen.tcl`); the reset, scan, clock and frozen checks are each seen to fail on a bad input;
-- views of both revisions (`make views`, `make views-eco118`), one openroad session a corner, with the scan chain order and, for `eco118`, the list of cells that the ECO changed;
-- measured size by unit against the planned 31,000 instances (doc/plan.rst, Size);
-- run records with worst paths, clock tree figures, the wire-estimate table and a global-route congestion picture (runs/bfi_congestion.png);
-- the kit's extra DRC rules on the final GDS of both revisions (run r13, runs/r13_decks.rst): every group ended with 0 markers, the LU.c group after 6 h 19 min on the base and 5 h 56 min on `eco118`;
-- the kit's antenna deck on the final GDS of both revisions (run r15, runs/r15_antenna_decks.rst): 0 markers on each. The marker count (`scripts/lyrdb_count.py`) is seen to fail on a report with one marker and on a missing report (`make lyrdb-count-bad`). The naming of a flagged gate's pin (`scripts/antenna_match.py`) is seen to fail where two pins match and where there is nothing to match (`make antenna-match-bad`); both run in CI;
-- `make signoff` from a clean checkout (run r14, runs/r14_clean_build.rst): exit status 0 in 3 h 5 min on this machine's 15 cores, both whole sign-off runs SIGNOFF PASS with the figures of runs r10 and r11, and every stage's final database the same file as the signed-off one (`make same-build`; GDS equal record for record, dates aside).
+What release 1.0 closed (specification, RTL, testbench, flow, both revisions signed off, decks, clean rebuild) is listed in the README of commit fae0b70 and in runs/release_1.0.rst.
+
+Closed in release 1.1:
+- power table by group and unit of every final database (`make -C flow -f power.mk power-table`), its total within 0.000% of sign-off's power figure on release 1.0 and on the 1.1 base; it fails on six bad inputs (`make power-table-bad`, in CI);
+- gating chosen from release 1.0's table before the build (run r16, the plan's Clock gates), and the tree plan written in the specification (Clock tree) with its topology, levels, cells, fanout, repeater spacing from the fitted wire RC, and where gates, macro taps and `axi_clk` delay cells hang;
+- tree built to the plan (`flow/bfi/gate_clones.tcl`, `flow/bfi/cts.mk`, runs r17 and r18): seven levels, mean insertion 2.19 ns at slow, macro leads 0.447 to 0.816 ns, `axi_clk` 0.038 ns from `core_clk`, clock slew at typical 130 ps; base power 58.7 mW, 24% below release 1.0;
+- every clock gate's enable meets its setup check at 8.474 ns with more than the flow's 0.1 ns margin on the new base (+0.391 ns worst, run r18);
+- SRAM-input antenna exposure at its cause: the flow reads a copy of the SRAM's LEF whose input gate areas carry each pin's own metal ratio (`flow/lib/macro_lef.py`; it fails on a LEF without ratios), so `check_antennas` flags exactly run r15's eight pins on release 1.0's layout and the repairs after global routing, after detailed routing and in every round fix them;
+- one shared round tail (`flow/lib/round.tcl`) for the base and `eco118` rounds and the trial scripts; its antenna loop stops at zero violations and each round prints the diodes that it adds;
+- the ECO size goal recomputed as 3% of the new base's 71,183 placed cells (2,135), with its derivation in `signoff/bfi_eco118.toml`;
+- the power goals of both revisions in their sign-off configurations;
+- design review rows R16 to R20.
 
 Open:
+- the 1.1 base is not signed off: one pin over its capacitance limit (306.1 of 300 fF), listed in signoff/pending; the fix is a repair after the last reroute of the base's second round, which needs both rounds and `eco118` to run again;
+- the `core_clk` spread aim of 0.30 ns: 0.606 ns at slow on the 1.1 base (run r18), one attempt; the single-strength gate copies' stage delays (0.19 to 0.34 ns at slow with 2 to 7 loads) and the H-tree's branches are not balanced by the tree builder. Not tried: sizing each copy's group to an equal load, and a skew repair after the tree (signoff/pending);
+- the tree power aim of 12 mW: 16.678 mW on the 1.1 base, one attempt; the 1,729 gate copies take 5.5 mW of it (signoff/pending);
+- the `eco118` spread is 0.578 ns at slow (same aim); its tree is the base's, frozen;
+- `make signoff` from a clean checkout was not run in one piece for release 1.1; its stages ran from the committed flow in this build folder (runs/release_1.1.rst gives their times);
+- the kit's extra DRC groups were not run on either 1.1 GDS: by design review R20 they start only on a GDS whose whole `--record` run and both antenna decks pass, and LU.c takes over six hours;
+- the stricter antenna copy (design review R18's test) finds no SRAM input, but one standard-cell input on the base (200.57 against 200) and two on `eco118` (200.57 and 201.35), whose drivers join above the gate's own layers; sign-off's antenna check and the kit's deck pass both (run r20). A ratio margin in the flow's antenna repair would cover them;
 - the density rules fail on the block alone (no fill; the SoC top fills, doc/integration.rst, Fill);
-- the `core_clk` spread of 0.556 ns at slow (0.555 ns in `eco118`) was not brought down in either signed-off revision; it is within the plan's 0.6 ns. Run r12 (runs/r12_tree_trials.rst) traced it to the tree builder's last H-tree level, which left the input writer's two leaf buffers 460 and 481 um from their driver (0.21 pF routed, 0.10 pF estimated; 0.186 ns of slew at their inputs). On a copy of the routed base, copies of the driver placed beside far tree loads took the spread to 0.471 ns and the writer's port skew from 0.298 to 0.217 ns, with setup and hold within 0.007 ns of the base's; two trials of the tree builder's settings made it worse at the tree stage (0.423 and 0.418 ns against 0.362). The same copy step run in the tree stage (trial c2, routed without the repair rounds) gave 0.504 ns against the base's 0.558 ns at the same point: a copy moves the long wire one level up the tree and does not shorten it. The best figure is 0.471 ns (trial c); what limits it is the builder's placement of the writer's leaf clusters far from their branch, which none of its settings changes. Trial c is not carried into the frozen base or into `eco118`, whose clock tree is kept.
-- a stricter reading of the antenna rule (a driver protects a gate only from the layer where it joins) flags eight SRAM input gates at cumulative ratios of 200.9 to 240.1 against 200, the same on both revisions (run r15): the SRAM's own Metal2 behind the pin, which the router's model leaves out, on top of the block's Metal3 or Metal4 before the driver joins above. A diode beside each of the eight pins clears them on a copy of the base (`make -C flow macro-diode`). With one scripted repair round after it (`make -C flow macro-diode-round`; 13 cells in all), the trial passes sign-off's routing, antenna, drc, lvs, parasitics, slack, clocks and electrical checks (setup +0.470 ns, hold +0.051 ns); the other checks were not run on it. It is not in either signed-off revision, whose kit deck and sign-off antenna check pass, since it would add cells to the frozen base and to `eco118` and need both signed off again.
+- sign-off's `[[macro]]` reads the kit's SRAM LEF, so its own antenna check does not count the SRAM's metal; the flow's check does, and the stricter deck is the evidence.
 
 Known weaknesses:
-- The repair rounds on the routed database run the diode repair and a detailed route three times even when the router finds no antenna violation, since `repair_antennas` returned true in every pass of run r11; the result is clean, but each round spends about nine minutes on it. `check_antennas` returns the number of violations (run r12), so the loop can stop on that; the change waits for the next build of the base, since it changes the rounds' scripts.
-- The rounds count the cells that they add before routing; diodes that the antenna repair adds after routing (3 in the first `eco118` round, 1 in the second) are counted only by sign-off's `frozen` figures.
-- The base repair round (`flow/bfi/eco.tcl`) and the `eco118` round (`flow/bfi/eco118.tcl`) repeat the same net-pin bookkeeping and the same reroute, antenna and fill tail (about 25 lines). One shared file would serve both; moving the base's part changes the script of the frozen base's rounds, so it waits for a rebuild of the base. The clock tree trial script (`flow/bfi/tree_eco.tcl`) and the antenna trial script (`flow/bfi/macro_diode_eco.tcl`, run r15) repeat the rounds' fill removal and locking (19 lines) and their reroute and antenna tail (9 lines), and would use the same file. The tree trial's copy planning is shared with the tree-stage trial in `flow/lib/tree_copy.tcl`, but the factored script was not run again on the routed base (run r12 ran the version of commit d63ab78).
-- The own slack script (`flow/slack.tcl`) reads 0.069 ns less `core_clk` setup at slow than sign-off on the base (+0.399 against +0.468 ns). On the database and extraction of run r10, its worst path is from the input `beam_ready`, whose input delay is referenced to a tree pin at the registers' mean arrival, and plain OpenSTA gives that path no reconvergence credit between the reference pin and the capturing register (0.000 in its report); register to register it reads +0.47 ns, as sign-off does on the same path. Sign-off's figure is the one that counts.
-- Four mutants survive (10, 20, 28 and 106). A butterfly clock gate held open changes power only; the bench may not look inside the design, and the mutated netlist names the gated clock by a number. The other three change registers that already hold the mutant's value: `ok_q` is 0 whenever the fetch unit is idle (a proof on the module alone holds), the scheduler's member count is 0 through the range pass, and `start_inverse_q` is already clear at the first filter row. Proofs of the last two did not finish in 25 minutes.
+- The own slack script counts a gate's enable as registered only when a flop drives it directly; the capture flops' `read_q` reaches its gate copies through enable buffers, so it reports 2 registered gates of 1,729, and every gate is judged by its slack.
+- `scripts/antenna_match.py` does not allow for the scaled SRAM gate areas of the flow's LEF copy when it matches a deck's report with the router's figures.
+- The own slack script reads less `core_clk` setup at slow than sign-off on paths from `beam_ready` (run r10: 0.069 ns), since plain OpenSTA gives the port-referenced input path no reconvergence credit.
+- Four mutants survive (10, 28, 31 in the draw over all modules, 107 in control): a butterfly clock gate's test enable held high changes power only; 28 and 107 change scheduler registers that already hold the mutant's value; 31 removes the butterfly's saturation at -32,768, which the scaling rules keep every input from reaching.
 - The bench no longer judges `scan_out`, which the specification holds low only until scan insertion; on the final netlist it carries each chain's last flop.
-- The butterfly and the matched filter each carry their own copy of the arithmetic functions (saturation, level, and the 16 x 8 product split); a shared package would hold them once. Moving them changes the RTL, which is frozen.
+- The butterfly and the matched filter each carry their own copy of the arithmetic functions; a shared package would hold them once.
 - The 5-bit exponent is not checked in the RTL; the reference model checks that it stays below 25.
-- The cell count is about twice the plan's estimate of about 31,000 (61,303 logic cells, within the 62,000 of the limits); doc/plan.rst (Size) gives the measured size of each unit and where the estimate came short.
+- The cell count is about twice the plan's estimate of about 31,000; doc/plan.rst (Size) gives the measured size of each unit.
 
 ## Building and testing
 
@@ -110,6 +118,7 @@ make same-build OTHER=DIR   # whether another build folder holds the same final 
 make -C flow paths       # worst-path excerpts of the final base with sign-off's parasitics
 signoff run signoff/bfi_decks.toml --only drc   # the kit's extra DRC rules and density rules on the base GDS (-D variant=eco118 for eco118)
 make antenna-deck        # the kit's antenna deck on the base GDS (ANTENNA_VARIANT=eco118; ANTENNA_STRICT=1 for the stricter copy)
+make -C flow -f power.mk power-table   # power by group and unit of the final base (POWER_VARIANT=eco118)
 python3 model/schedule.py
 signoff run signoff/bfi.toml --only lock,design,bench
 ```
