@@ -13,7 +13,7 @@ The specification is [doc/plan.rst](doc/plan.rst) with the interface in [doc/int
 | release | commit it builds from | base (8.771 ns) | `eco118` (8.474 ns) | record |
 |---|---|---|---|---|
 | 1.0 | 1c8e242 | signed off, run r10 | signed off, run r11 | runs/release_1.0.rst |
-| 1.1 | see runs/release_1.1.rst | **not signed off**: whole run r18 fails on one capacitance pin | **signed off**: whole run r19 SIGNOFF PASS | runs/release_1.1.rst |
+| 1.1 | e5739c9 | **not signed off**: whole run r18 fails on one capacitance pin | **signed off**: whole run r19 SIGNOFF PASS | runs/release_1.1.rst |
 
 Release 1.1 designs the clock tree again and takes its power out.
 Synthesis gates every group of eight or more enable flops (45 new gates), the SRAM capture flops load only after a read on a registered enable, every gate is copied to the leaf level of an H-tree built on the two root nets, and the base is 58.7 mW with the workload against 77.5 mW in release 1.0 (run r18).
@@ -95,6 +95,7 @@ Open:
 - sign-off's `[[macro]]` reads the kit's SRAM LEF, so its own antenna check does not count the SRAM's metal; the flow's check does, and the stricter deck is the evidence.
 
 Known weaknesses:
+- The tree stage's gate copies (`flow/bfi/gate_clones.tcl`) and the base rounds' gate halving (`flow/lib/gate_split.tcl`) repeat the same nine lines that create a gate copy and move its registers; one procedure would serve both. Moving it changes the scripts of the built base, so it waits for the next rebuild.
 - The own slack script counts a gate's enable as registered only when a flop drives it directly; the capture flops' `read_q` reaches its gate copies through enable buffers, so it reports 2 registered gates of 1,729, and every gate is judged by its slack.
 - `scripts/antenna_match.py` does not allow for the scaled SRAM gate areas of the flow's LEF copy when it matches a deck's report with the router's figures.
 - The own slack script reads less `core_clk` setup at slow than sign-off on paths from `beam_ready` (run r10: 0.069 ns), since plain OpenSTA gives the port-referenced input path no reconvergence credit.
