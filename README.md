@@ -24,9 +24,9 @@ Release 1.0 stays buildable from commit 1c8e242 (runs/release_1.0.rst).
 
 Release 1.1, base (run r18): the whole `signoff run signoff/bfi.toml --record` ended SIGNOFF FAIL with 28 checks passed and one failed: `electrical`, where `_179332_/Y` (an `sg13g2_inv_1` at the end of a long net) drives 306.1 fF at slow against its 300 fF limit. The last base round repairs with the extraction of the database before it, and no round follows it; the row stands in signoff/pending. Every other check passes, the power goal of at most 62.0 mW among them. `--release` was not run on it, since a release needs every check to pass.
 
-Release 1.1, `eco118` (run r19): the whole `signoff run signoff/bfi_eco118.toml --record` ended **SIGNOFF PASS** (30 checks passed, `frozen` among them: logic, pins, pin order, outline and clock tree unchanged since the base database), with the power goal of at most 64.2 mW and the ECO size goal of at most 2,135 cells (3% of the new base). The two scripted rounds took the base from -0.275 ns at 8.474 ns to +0.155 ns with 3 cells added, 30 resized and 16 moved. The ECO starts from the 1.1 base, whose one capacitance pin the `eco118` rounds repaired on their own database. `--release` on it was started at the end of the session; runs/release_1.1.rst says how far it got.
+Release 1.1, `eco118` (run r19): the whole `signoff run signoff/bfi_eco118.toml --record` ended **SIGNOFF PASS** (30 checks passed, `frozen` among them: logic, pins, pin order, outline and clock tree unchanged since the base database), with the power goal of at most 64.2 mW and the ECO size goal of at most 2,135 cells (3% of the new base). The two scripted rounds took the base from -0.275 ns at 8.474 ns to +0.155 ns with 3 cells added, 30 resized and 16 moved. The ECO starts from the 1.1 base, whose one capacitance pin the `eco118` rounds repaired on their own database. `signoff run signoff/bfi_eco118.toml --release` on the same database also ended SIGNOFF PASS (31 checks).
 
-RTL: one change since release 1.0, in `bfi_sram_512x64`: the capture flops load in the cycle after a read (`read_q`) and hold otherwise, with the power table of run r16 as its reason. The macro changes `A_DOUT` only on a read, so the flops hold the same values; the bench, coverage, mutants and the proofs of netlist against RTL pass on it.
+RTL: one change since release 1.0, in `bfi_sram_512x64`: the capture flops load in the cycle after a read (`read_q`) and hold otherwise, with the power table of run r16 as its reason. The macro changes `A_DOUT` only on a read, so from the first read on the flops hold the same values as before; the bench, coverage, mutants and the proofs of netlist against RTL pass on it.
 
 | target | required | 1.0 base, r10 | 1.1 base, r18 | 1.0 `eco118`, r11 | 1.1 `eco118`, r19 | source |
 |---|---|---|---|---|---|---|
