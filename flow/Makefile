@@ -105,11 +105,11 @@ eco_round = test -s $(2)/slow_1p08V_125C.spef && test -s $(2)/fast_1p32V_m40C.sp
   run RUN_SCRIPT=bfi/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
 $(ECO1)/6_1_fill.odb: $(RESULTS)/6_final.odb $(call stamp,bfi/eco.tcl lib/clocks.tcl \
-  lib/split_long_nets.tcl lib/diodes.tcl lib/round.tcl lib/gate_split.tcl)
+  lib/split_long_nets.tcl lib/diodes.tcl lib/round.tcl lib/gate_split.tcl lib/clock_balance.tcl)
 	$(call eco_round,eco1,$(ECO1_PARASITICS),base)
 
 $(REPAIRED)/6_1_fill.odb: $(ECO1)/6_final.odb $(call stamp,bfi/eco.tcl lib/clocks.tcl \
-  lib/split_long_nets.tcl lib/diodes.tcl lib/round.tcl lib/gate_split.tcl)
+  lib/split_long_nets.tcl lib/diodes.tcl lib/round.tcl lib/gate_split.tcl lib/clock_balance.tcl)
 	$(call eco_round,repaired,$(ECO_PARASITICS),eco1)
 
 $(ECO1)/6_final.odb: $(ECO1)/6_1_fill.odb

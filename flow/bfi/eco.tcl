@@ -86,12 +86,21 @@ set_dont_use $::env(DONT_USE_CELLS)
 source [file join $::env(DESIGN_DIR) .. lib gate_split.tcl]
 puts "eco: [::split_slow_gates 0.20] clock gates halved"
 
+# core_clk skew repair with this round's parasitics (lib/clock_balance.tcl):
+# registers within 0.27 ns of the latest, which leaves 0.03 ns of the plan's
+# 0.30 ns spread to the reroute; gate copies among the latest 2% halved;
+# no edit takes an edge beyond 0.20 ns at slow, the gate split's limit.
+# Base rounds only: eco118 keeps the base's tree.
+source [file join $::env(DESIGN_DIR) .. lib clock_balance.tcl]
+lassign [::balance_clock core_clk slow 0.27 0.02 0.20] moved halved resized delays
+puts "eco: clock balance: $moved registers behind new leaves, $halved gates halved, $resized buffers made smaller, $delays delay cells"
+
 set diodes [::detach_diodes]
 puts "eco: [llength $diodes] antenna diodes off their nets for the repairs"
 repair_design_helper
 repair_timing_helper
 source [file join $::env(DESIGN_DIR) .. lib split_long_nets.tcl]
-puts "eco: [::split_long_nets sg13g2_buf_8] long nets split"
+puts "eco: [::split_long_nets sg13g2_buf_8 $::env(CAP_MARGIN)] long nets split"
 puts "eco: [::attach_diodes $diodes] antenna diodes back beside their gates"
 ::round::unlock $locked
 detailed_placement

@@ -79,7 +79,7 @@ puts "eco118: [llength $diodes] antenna diodes off their nets for the repairs"
 # electrical limits, setup by sizing, then with buffers, hold at fast last
 repair_design_helper
 source [file join $::env(DESIGN_DIR) .. lib split_long_nets.tcl]
-puts "eco118: [::split_long_nets sg13g2_buf_8] long nets split"
+puts "eco118: [::split_long_nets sg13g2_buf_8 $::env(CAP_MARGIN)] long nets split"
 repair_timing_helper -setup -sequence "sizeup,swap"
 report_round "after sizing"
 repair_timing_helper -setup

@@ -11,37 +11,56 @@ proc ::split_slow_gates {limit} {
     if {$slew > $limit} { lappend gates $inst }
   }
   foreach gate $gates {
-    set output [[$gate findITerm GCLK] getNet]
-    set sinks {}
-    foreach it [$output getITerms] {
-      if {![$it isOutputSignal]} { lappend sinks [list [lindex [[$it getInst] getLocation] 0] [lindex [[$it getInst] getLocation] 1] $it] }
-    }
-    if {[llength $sinks] < 2} continue
-    set xs [lmap s $sinks {lindex $s 0}]
-    set ys [lmap s $sinks {lindex $s 1}]
-    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sorted [lsort -integer -index $index $sinks]
-    set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
-
-    set suffix 1
-    while {[$block findInst "[$gate getName]_split_$suffix"] ne "NULL"} { incr suffix }
-    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split_$suffix"]
-    set x [expr {int([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap s $moved {lindex $s 0}]]] / [llength $moved])}]
-    set y [expr {int([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap s $moved {lindex $s 1}]]] / [llength $moved])}]
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    foreach pin {CLK GATE SCE} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set net [odb::dbNet_create $block "[$output getName]_split_net_$suffix"]
-    $net setSigType CLOCK
-    [$copy findITerm GCLK] connect $net
-    foreach s $moved {
-      set it [lindex $s 2]
-      $it disconnect
-      $it connect $net
-    }
+    ::split_gate $gate
   }
   return [llength $gates]
+}
+
+# Moves the half of a gate's registers on the far side of its box onto a copy
+# of the gate placed among them; returns the copy, or "" for a gate with one
+# register.
+proc ::split_gate {gate} {
+  set block [ord::get_db_block]
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach it [$output getITerms] {
+    if {![$it isOutputSignal]} { lappend sinks [list [lindex [[$it getInst] getLocation] 0] [lindex [[$it getInst] getLocation] 1] $it] }
+  }
+  if {[llength $sinks] < 2} { return "" }
+  set xs [lmap s $sinks {lindex $s 0}]
+  set ys [lmap s $sinks {lindex $s 1}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $index $sinks]
+  set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+
+  set suffix 1
+  while {[$block findInst "[$gate getName]_split_$suffix"] ne "NULL"} { incr suffix }
+  set x [expr {int([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap s $moved {lindex $s 0}]]] / [llength $moved])}]
+  set y [expr {int([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap s $moved {lindex $s 1}]]] / [llength $moved])}]
+  set copy [::copy_gate $gate "[$gate getName]_split_$suffix" "[$output getName]_split_net_$suffix" $x $y \
+    [lmap s $moved {lindex $s 2}]]
+  return $copy
+}
+
+# A copy of a clock gate named NAME at X Y (database units), on the gate's
+# clock, enable and test enable, driving the clock net NET_NAME to SINKS
+# (iterms taken off their nets). The tree stage (bfi/gate_clones.tcl) and the
+# base rounds make their copies with it.
+proc ::copy_gate {gate name net_name x y sinks} {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$gate getMaster] $name]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  foreach pin {CLK GATE SCE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$copy findITerm GCLK] connect $net
+  foreach it $sinks {
+    $it disconnect
+    $it connect $net
+  }
+  return $copy
 }

@@ -2,7 +2,9 @@
 # bfi/eco118.tcl) and the trials on copies of it.
 source [file join $::env(DESIGN_DIR) .. lib diodes.tcl]
 
-namespace eval ::round {}
+namespace eval ::round {
+  variable antenna_margin 15
+}
 
 # The kit's fill cells are plain CORE cells, which remove_fillers leaves.
 # Every placed cell is then locked, so that the caller chooses what moves.
@@ -91,6 +93,17 @@ proc ::round::finish {touched drc_report {passes 3}} {
   set violations 0
   if {$touched} {
     detailed_route -output_drc $drc_report -verbose 1
+
+    # Nets near a layer's ratio get diodes too. The router checks each
+    # layer's ratio alone; the stricter copy of the kit's antenna deck sums
+    # the metal below the layer where the driver joins, and flagged two gates
+    # whose largest single-layer ratio was 172 and 198.9 (run r20). A margin
+    # of 15% takes both.
+    set count [::diode_count]
+    repair_antennas -ratio_margin $::round::antenna_margin
+    set margin_diodes [expr {[::diode_count] - $count}]
+    puts "round: $margin_diodes diodes on nets within $::round::antenna_margin% of a layer's antenna ratio"
+    if {$margin_diodes} { detailed_route -output_drc $drc_report -verbose 1 }
 
     set violations [check_antennas]
     set pass 0

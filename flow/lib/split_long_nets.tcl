@@ -5,13 +5,52 @@
 # 630 um scan net), so it counts such nets as violations and inserts nothing.
 # Each gets a buffer halfway from its driver to its far loads, which then
 # drives those loads. Returns the number of buffers inserted.
-proc ::split_long_nets {buffer_cell} {
+#
+# CAP_MARGIN (percent) also takes a standard cell's output whose extracted
+# load lies within that margin below its limit: the reroute after a round
+# lengthens some nets again (run r18: a 292 fF net of the second round read
+# 306 fF against 300 at sign-off), and repair_design leaves such nets as
+# they are even when it counts them (62 counted, none mended, on the same
+# database). Macro outputs are taken only when they break their limit.
+proc ::near_cap_limit {margin} {
+  set_cmd_units -capacitance fF
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_count 1000000 -no_line_splits
+  set text [sta::redirect_string_end]
+  set_cmd_units -capacitance pF
+  set pins {}
+  set rows 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*$} $line] || [regexp {^max capacitance$} $line] \
+      || [regexp {^Pin\s+Limit\s+Cap\s+Slack$} $line] || [regexp {^-+$} $line]} continue
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+\s+\((MET|VIOLATED)\)$} $line -> name limit cap]} {
+      error "near_cap_limit: unparsed line '$line'"
+    }
+    incr rows
+    if {$cap <= $limit * (1.0 - $margin / 100.0)} continue
+    set inst [[sta::sta_to_db_pin [get_pins $name]] getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    lappend pins $name
+  }
+  if {!$rows} { error "near_cap_limit: no capacitance check reported" }
+  return $pins
+}
+
+proc ::split_long_nets {buffer_cell {cap_margin 0}} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]
-  set nets {}
+  set names {}
   foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} { lappend names $name }
+  }
+  if {$cap_margin > 0} {
+    set near [::near_cap_limit $cap_margin]
+    puts "split_long_nets: [llength $near] outputs within $cap_margin% of their capacitance limit"
+    lappend names {*}$near
+  }
+  set nets {}
+  foreach name $names {
     set pin [get_pins $name]
     if {[llength $pin] != 1} { error "split_long_nets: pin $name not found" }
     set net [get_nets -of_objects $pin]
