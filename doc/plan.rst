@@ -941,6 +941,20 @@ delay cells and a ``sg13g2_buf_8`` at the pin, so that the macro is clocked
 The ``axi_clk`` tree is delayed at its root by delay cells until its register
 mean is that of ``core_clk``.
 
+The tree builder balances its own buffers but not the gate copies' stage
+against the leaf buffers' stage: on the first build registers behind a gate
+copy arrived 0.136 ns after those behind a leaf buffer on average, and the
+spread was 0.606 ns. Each repair round of the base therefore repairs the
+``core_clk`` skew with that round's extracted parasitics, before its timing
+repair (``flow/lib/clock_balance.tcl``): registers on an H-tree net that also
+drives tree cells move behind a leaf ``sg13g2_buf_4`` of their own; gate
+copies among the latest 2% of registers are halved; and every leaf whose
+earliest register arrives more than 0.27 ns before the latest is slowed, a
+buffer over several such leaves first, by making the buffer one size smaller
+and then by up to three delay cells in front of it, each edit kept only if
+no register becomes the latest and no edge exceeds 0.20 ns at slow.
+``eco118`` keeps the base's tree.
+
 .. list-table::
    :header-rows: 1
 

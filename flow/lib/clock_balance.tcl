@@ -17,7 +17,9 @@
 #     slowed (::balance::slow_down): a buffer is made smaller, which also
 #     saves its power, then delay cells go in front of its clock input. A
 #     buffer whose loads are all leaves is slowed first, for all of them at
-#     once; then each leaf that is still early.
+#     once; then each leaf that is still early;
+#  4. the macros' clocks and axi_clk follow the new core_clk register mean
+#     (delay cells only, as ::balance::approach).
 # Returns {moved halved resized delays} counts.
 source [file join [file dirname [info script]] clocks.tcl]
 source [file join [file dirname [info script]] gate_split.tcl]
@@ -179,6 +181,51 @@ proc ::balance::slow_down {driver regs arrivals floor latest clock corner slew_l
 }
 
 
+# Inserts delay cells in front of DRIVER's clock input, one at a time: of
+# the three cells tried, the one that brings MEASURE (a command that returns
+# ns) nearest GOAL is kept if it gains more than 0.01 ns; at most four.
+# Returns {cells value}.
+proc ::balance::approach {driver stem measure goal} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set value [{*}$measure]
+  set count 0
+  while {$count < 4} {
+    set input [input_term $driver]
+    lassign [$driver getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set best ""
+    set best_value $value
+    foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1} {
+      set inst [insert $cell [$input getNet] [list $input] $location $stem]
+      set trial [{*}$measure]
+      ::bfi_clocks::remove_buffer $inst
+      if {abs($trial - $goal) < abs($best_value - $goal) - 0.01} {
+        set best $cell
+        set best_value $trial
+      }
+    }
+    if {$best eq ""} break
+    insert $best [$input getNet] [list $input] $location $stem
+    set value [{*}$measure]
+    incr count
+  }
+  return [list $count $value]
+}
+
+proc ::balance::mean {clock corner} {
+  lassign [::bfi_clocks::stats [::bfi_clocks::registers $clock $corner]] n lo mean hi
+  return $mean
+}
+
+proc ::balance::lead {macro mean clock corner} {
+  sta::worst_slack_cmd max
+  expr {$mean - [::bfi_clocks::arrival [sta::find_pin "[$macro getName]/A_CLK"] $clock $corner]}
+}
+
+proc ::balance::axi_gap {corner} {
+  expr {[mean axi_clk $corner] - [mean core_clk $corner]}
+}
+
 proc ::balance_clock {clock corner window late_share slew_limit} {
   set block [ord::get_db_block]
   set moved 0
@@ -255,6 +302,38 @@ proc ::balance_clock {clock corner window late_share slew_limit} {
   }
   set arrivals [::balance::register_arrivals $clock $corner]
   lassign [::bfi_clocks::stats [concat {*}[lmap t [dict values $arrivals] {list x $t}]]] n lo mean hi
+
+  # 4. Step 3 moves the register mean later. Each macro whose lead on the
+  # new mean is more than 0.25 ns over the planned MACRO_CLOCK_LEAD gets
+  # delay cells in front of the buffer at its A_CLK, towards 0.15 ns over
+  # it: no nearer, since the later clock takes time from the macro's read
+  # paths. axi_clk, when its register mean is more than 0.05 ns before
+  # core_clk's, gets them in front of the first cell on its port's net
+  # (named like the tree stage's axi_clk delay cells, which the next round
+  # may take out again).
+  set target [expr {$::env(MACRO_CLOCK_LEAD) + 0.15}]
+  set macro_cells 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set lead [::balance::lead $inst $mean $clock $corner]
+    if {$lead <= $target + 0.1} continue
+    set buffer ""
+    foreach it [[[$inst findITerm A_CLK] getNet] getITerms] {
+      if {[$it isOutputSignal]} { set buffer [$it getInst] }
+    }
+    lassign [::balance::approach $buffer macro_clkdelay_balance [list ::balance::lead $inst $mean $clock $corner] $target] count after
+    puts [format "balance: %s lead %.3f ns, %d delay cells, now %.3f ns" [$inst getName] $lead $count $after]
+    incr macro_cells $count
+  }
+  set axi_cells 0
+  set gap [::balance::axi_gap $corner]
+  puts [format "balance: axi_clk register mean %+.3f ns from core_clk's" $gap]
+  if {$gap < -0.05} {
+    set head [[lindex [[$block findNet axi_clk] getITerms] 0] getInst]
+    lassign [::balance::approach $head axi_clk_delay_balance [list ::balance::axi_gap $corner] 0.0] axi_cells after
+    puts [format "balance: axi_clk %+.3f ns from core_clk, %d delay cells, now %+.3f ns" $gap $axi_cells $after]
+  }
+  incr delays [expr {$macro_cells + $axi_cells}]
   puts [format "balance: %s at %s after %d moved registers, %d halved gates, %d smaller leaf buffers, %d delay cells: min %.3f mean %.3f max %.3f ns, spread %.3f ns" \
     $clock $corner $moved $halved $resized $delays $lo $mean $hi [expr {$hi - $lo}]]
   return [list $moved $halved $resized $delays]
