@@ -156,7 +156,7 @@ signoff-eco118-run:
 # names the other build folder, such as that of a clean checkout's
 # 'make signoff'.
 OTHER ?=
-SAME_VARIANTS = base eco1 repaired eco118_1 eco118
+SAME_VARIANTS = base eco1 eco2 repaired eco118_1 eco118
 .PHONY: same-build gds-same-bad
 same-build:
 	@test -n "$(OTHER)" || { echo "same-build: OTHER is not set"; exit 1; }

@@ -3,6 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 WORK ?= ../build/flow
 RESULTS = $(WORK)/results/ihp-sg13g2/bfi/base
 ECO1 = $(WORK)/results/ihp-sg13g2/bfi/eco1
+ECO2 = $(WORK)/results/ihp-sg13g2/bfi/eco2
 REPAIRED = $(WORK)/results/ihp-sg13g2/bfi/repaired
 
 # sources as design.json lists them, relative to this folder
@@ -91,14 +92,15 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(call stamp,bfi/finish.mk)
 	$(ORFS) do-gds
 
 # Timing repair on the routed database with sign-off's parasitics, in two
-# rounds: 'eco1' from the base with the base's parasitics, and 'repaired'
+# rounds: 'eco1' from the base with the base's parasitics, and 'eco2'
 # from eco1 with eco1's, which sees the wires of the nets that the first
 # round added (run r08: a 476 fF fanout buffer net and 15 slew misses after
-# one round). Each round has its GDS.
+# one round); then 'repaired', the final base, from eco2 by the clock fanout
+# round. Each round has its GDS.
 ECO1_PARASITICS ?= ../build/signoff-base/parasitics
 ECO_PARASITICS ?= ../build/signoff-eco1/parasitics
 eco1: $(ECO1)/6_final.gds
-repaired: $(REPAIRED)/6_final.gds
+repaired: $(ECO2)/6_final.gds $(REPAIRED)/6_final.gds
 
 eco_round = test -s $(2)/slow_1p08V_125C.spef && test -s $(2)/fast_1p32V_m40C.spef && \
   $(ORFS) FLOW_VARIANT=$(1) ECO_SOURCE=$(3) ECO_PARASITICS=$(abspath $(2)) \
@@ -108,9 +110,21 @@ $(ECO1)/6_1_fill.odb: $(RESULTS)/6_final.odb $(call stamp,bfi/eco.tcl lib/clocks
   lib/split_long_nets.tcl lib/diodes.tcl lib/round.tcl lib/gate_split.tcl lib/clock_balance.tcl)
 	$(call eco_round,eco1,$(ECO1_PARASITICS),base)
 
-$(REPAIRED)/6_1_fill.odb: $(ECO1)/6_final.odb $(call stamp,bfi/eco.tcl lib/clocks.tcl \
+$(ECO2)/6_1_fill.odb: $(ECO1)/6_final.odb $(call stamp,bfi/eco.tcl lib/clocks.tcl \
   lib/split_long_nets.tcl lib/diodes.tcl lib/round.tcl lib/gate_split.tcl lib/clock_balance.tcl)
-	$(call eco_round,repaired,$(ECO_PARASITICS),eco1)
+	$(call eco_round,eco2,$(ECO_PARASITICS),eco1)
+
+$(ECO2)/6_final.odb: $(ECO2)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco2 do-6_report
+	cp $(ECO2)/6_1_fill.sdc $(ECO2)/6_final.sdc
+
+$(ECO2)/6_final.gds: $(ECO2)/6_final.odb $(call stamp,bfi/finish.mk)
+	$(ORFS) FLOW_VARIANT=eco2 do-gds
+
+# third round: clock nets that the gate halving of the rounds before took
+# over the fanout limit (bfi/clock_fanout.tcl); no parasitics are read
+$(REPAIRED)/6_1_fill.odb: $(ECO2)/6_final.odb $(call stamp,bfi/clock_fanout.tcl lib/round.tcl lib/diodes.tcl)
+	$(ORFS) FLOW_VARIANT=repaired ECO_SOURCE=eco2 run RUN_SCRIPT=bfi/clock_fanout.tcl RUN_LOG_NAME_STEM=6_0_clock_fanout
 
 $(ECO1)/6_final.odb: $(ECO1)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco1 do-6_report
