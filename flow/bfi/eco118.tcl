@@ -79,6 +79,18 @@ puts "eco118: [llength $diodes] antenna diodes off their nets for the repairs"
 # electrical limits, setup by sizing, then with buffers, hold at fast last
 repair_design_helper
 source [file join $::env(DESIGN_DIR) .. lib split_long_nets.tcl]
+# The base's clock tree is frozen here and its nets are dont_touch, so an
+# output near its capacitance limit on one of them stays as the base has it
+# (the base's whole sign-off holds it within the limit).
+rename ::near_cap_limit ::near_cap_limit_any
+proc ::near_cap_limit {margin} {
+  set kept {}
+  foreach name [::near_cap_limit_any $margin] {
+    if {[[[sta::sta_to_db_pin [get_pins $name]] getNet] isDoNotTouch]} continue
+    lappend kept $name
+  }
+  return $kept
+}
 puts "eco118: [::split_long_nets sg13g2_buf_8 $::env(CAP_MARGIN)] long nets split"
 repair_timing_helper -setup -sequence "sizeup,swap"
 report_round "after sizing"
