@@ -147,5 +147,45 @@ and put four delay cells in front of every early leaf: 1,848 cells, spread
 
 Slowing the buffers over the leaves needs a fifth of the delay cells and
 makes 199 buffers smaller, so it is taken, although it moves more registers
-and leaves a setup miss of 0.17 ns for the rounds' timing repair. Its power
-and the spread on the routed base are in the record of the base's rebuild.
+and leaves a setup miss of 0.17 ns for the rounds' timing repair.
+
+First round with it (commit d2e76df, stopped after the round)
+--------------------------------------------------------------
+
+The base rounds ran with it from r18's base. The first round (``eco1``)
+balanced to 0.276 ns with its own reading, then made 1,107 repair cells and
+rerouted 4,646 nets. ``flow/measure.tcl`` on ``eco1``'s database with
+sign-off's extraction of it:
+
+::
+
+  tree core_clk slow registers  6095 insertion min 2.184 mean 2.386 max 2.570 ns spread 0.386 ns
+  FAIL core_clk spread 0.386 ns at slow above 0.30 ns
+  FAIL axi_clk and core_clk means -0.240 ns apart at slow, limit 0.15 ns
+  FAIL u_spectra_a0.u_macro clock lead 0.994 ns at slow, planned 0.3 to 0.9 ns
+  FAIL u_spectra_b0.u_macro clock lead 1.013 ns at slow, planned 0.3 to 0.9 ns
+
+Slowing the early leaves moved the register mean 0.2 ns later, and the
+macros' clocks and ``axi_clk`` did not follow. The rounds were stopped
+before the second round's reroute, and a fourth step was added: each macro
+whose lead is more than 0.25 ns over the plan's 0.6 ns gets delay cells in
+front of the buffer at its ``A_CLK``, towards 0.75 ns (no nearer, since a
+later macro clock takes time from its read paths), and ``axi_clk`` gets them
+at its root when its mean is more than 0.05 ns early; at each step the best
+of three cells is kept. On ``eco1``'s database with its extraction (as the
+second round reads it):
+
+::
+
+  balance: 29 gate copies with registers after 2.523 ns halved
+  balance: 72 buffers over leaves slowed
+  balance: u_spectra_a0.u_macro lead 1.023 ns, 2 delay cells, now 0.786 ns
+  balance: u_spectra_b0.u_macro lead 1.042 ns, 2 delay cells, now 0.692 ns
+  (five more macros from 0.888 to 0.920 ns to 0.702 to 0.791 ns)
+  balance: axi_clk -0.269 ns from core_clk, 2 delay cells, now +0.015 ns
+  balance: core_clk at slow after 0 moved registers, 29 halved gates, 24 smaller leaf buffers,
+    104 delay cells: min 2.243 mean 2.415 max 2.539 ns, spread 0.296 ns
+
+The rounds then ran again from r18's base with all four steps (commit
+9b73e31); their results, power and the spread on the routed base are in
+the record of the base's rebuild.
