@@ -76,6 +76,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 set diodes [::detach_diodes]
 puts "eco118: [llength $diodes] antenna diodes off their nets for the repairs"
 
+# No pin swaps: a swap moves two nets onto each other's pins, their
+# extracted parasitics no longer fit, and the round judges the swap on the
+# estimate. In run r23's first pass the last round swapped pins on
+# u_input_writer.block_shift[0]'s path and read +0.062 -> +0.083 ns there; the
+# sign-off run on the routed result read -0.106 ns, where the database before
+# the round had +0.059 ns with the same tools and extraction.
 # electrical limits, setup by sizing, then with buffers, hold at fast last
 repair_design_helper
 source [file join $::env(DESIGN_DIR) .. lib split_long_nets.tcl]
@@ -92,9 +98,9 @@ proc ::near_cap_limit {margin} {
   return $kept
 }
 puts "eco118: [::split_long_nets sg13g2_buf_8 $::env(CAP_MARGIN)] long nets split"
-repair_timing_helper -setup -sequence "sizeup,swap"
+repair_timing_helper -setup -sequence "sizeup"
 report_round "after sizing"
-repair_timing_helper -setup
+repair_timing_helper -setup -skip_pin_swap
 report_round "after buffering"
 repair_timing_helper -hold
 report_round "after hold"
