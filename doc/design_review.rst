@@ -8,9 +8,7 @@ Each row gives the failing case that was shown, its severity, the fix that the
 specification now carries or the reason for none, and the test or run that
 covers it.
 Testbench runs are named by their plusargs (``test=workload`` and so on).
-Every row has its test or run. R18's test is not met on release 1.1: the
-stricter antenna copy finds no SRAM input but one standard-cell input on the
-base and two on ``eco118`` (run r20).
+Every row has its test or run.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +171,7 @@ base and two on ``eco118`` (run r20).
        must meet its setup check at 8.474 ns with the flow's 0.1 ns margin on
        the base database before the ``eco118`` rounds.
      - ``make -C flow slack`` lists each gate's setup slack at both periods
-       (run r18)
+       (runs r18 and r22)
    * - R18
      - The SRAM's own Metal2 behind each input adds to every one of its 2,330
        input nets, and each rebuild and round reroutes them, so diodes at the
@@ -183,14 +181,17 @@ base and two on ``eco118`` (run r20).
        pin's own metal ratio (``flow/lib/macro_lef.py``), so the router's check
        and repair count it after global routing, after detailed routing and in
        every round.
-     - Stricter antenna deck with 0 markers on both final GDS (run r20)
+     - Stricter antenna deck with 0 markers on both final GDS (run r20
+       found one and two standard-cell gates; the rounds' ratio margin since,
+       run r25)
    * - R19
      - The ECO size goal of 2,224 was 3% of run r09's instances; a base with
        fewer tree buffers makes it more than 3%.
      - medium
      - ``eco_cells`` is 3% of the new base's placed instances, fill aside,
        recomputed after each rebuild, with its derivation beside it.
-     - ``signoff/bfi_eco118.toml`` goal against the base's count (run r19)
+     - ``signoff/bfi_eco118.toml`` goal against the base's count (runs r19
+       and r23: 2,154 of the rebuilt base's 71,804)
    * - R20
      - The kit's extra DRC groups (up to 6 h 19 min) started as soon as a GDS
        existed ran on databases that sign-off could still reject, and a
@@ -199,5 +200,5 @@ base and two on ``eco118`` (run r20).
      - A GDS's extra groups start only after its whole ``--record`` run and
        both antenna decks pass, with at most one sign-off run beside them.
      - Deck record with each group's start against the sign-off run's end
-       (run r20)
+       (runs r20 and r25)
 

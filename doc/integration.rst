@@ -41,7 +41,7 @@ changes them: its tree is seven levels deep with clock gates at the leaf
 level, where release 1.0 had 16 to 19 levels of repeaters.
 At the block's clock ports the top sees these insertion delays to the
 registers, mean (min to max) in ns, with sign-off's parasitics of each base
-(runs r10 and r18). The top rebalances its own tree to the 1.1 figures.
+(runs r10 and r22). The top rebalances its own tree to the 1.1 figures.
 
 .. list-table::
    :header-rows: 1
@@ -53,30 +53,30 @@ registers, mean (min to max) in ns, with sign-off's parasitics of each base
    * - ``core_clk``
      - slow
      - 3.095 (2.853 to 3.408)
-     - 2.185 (1.832 to 2.438)
+     - 2.417 (2.170 to 2.782)
    * - ``core_clk``
      - typical
      - 2.000 (1.846 to 2.216)
-     - 1.389 (1.152 to 1.543)
+     - 1.531 (1.391 to 1.757)
    * - ``core_clk``
      - fast
      - 1.398 (1.289 to 1.560)
-     - 0.935 (0.772 to 1.040)
+     - 1.023 (0.945 to 1.165)
    * - ``axi_clk``
      - slow
      - 3.043 (3.027 to 3.058)
-     - 2.148 (2.049 to 2.209)
+     - 2.450 (2.347 to 2.513)
    * - ``axi_clk``
      - typical
      - 1.915 (1.902 to 1.929)
-     - 1.332 (1.270 to 1.369)
+     - 1.519 (1.455 to 1.559)
    * - ``axi_clk``
      - fast
      - 1.296 (1.285 to 1.309)
-     - 0.873 (0.833 to 0.895)
+     - 0.998 (0.956 to 1.023)
 
 In release 1.1 each macro's ``A_CLK`` leads the ``core_clk`` register mean by
-0.447 to 0.816 ns at the slow corner and 0.165 to 0.322 ns at the fast
+0.543 to 0.809 ns at the slow corner and 0.193 to 0.335 ns at the fast
 corner (release 1.0: 0.466 to 0.698 and 0.189 to 0.338 ns).
 
 Power with the workload at the typical corner, from sign-off's power check:
@@ -89,10 +89,10 @@ Power with the workload at the typical corner, from sign-off's power check:
      - release 1.1
    * - base, 8.771 ns
      - 77.5 mW (run r10)
-     - 58.7 mW (run r18)
+     - 59.0 mW (run r22)
    * - ``eco118``, 8.474 ns
      - 80.2 mW (run r11)
-     - 60.7 mW (run r19)
+     - 61.1 mW (run r23)
 
 Resets
 ------
@@ -239,11 +239,11 @@ In release 1.1 the flow reads a copy of the SRAM's LEF whose input gate areas
 carry each pin's own metal, so the router counts the SRAM's Metal2 behind its
 inputs and repairs those nets; run r15's eight SRAM input gates are gone.
 A stricter reading of the rule, in which a driver protects a gate only from
-the layer where it joins, flags one standard-cell input on the base, at a
-cumulative ratio of 200.57 against 200 at (371.1, 867) um, the same input and
-one more at (3298.9, 972.8) um (201.35) on ``eco118``, and no SRAM input
-(run r20). Should the SoC's antenna check read the stricter way, a diode at
-each of these inputs clears it.
+the layer where it joins, flagged one standard-cell input on release 1.1's
+first base and two on its first ``eco118`` (run r20). The rounds now give
+diodes to every net within 15% of a layer's ratio, and on the final base
+the stricter reading finds no marker (run r25); for ``eco118`` see the
+release record.
 
 What the SoC provides
 ---------------------

@@ -223,8 +223,58 @@ committed unchanged after those runs.
      - kit deck 0 on both; stricter copy 1 standard-cell gate on the base, 2 on eco118, no SRAM input
      - not read
      - r20_decks.rst
+   * - r21
+     - d3ee0e5 to 9b73e31, tree stage and r18's base
+     - spread attempts: equal-load gate copies at the tree stage, skew repair on r18's base
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - r21_spread_attempts.rst
+   * - r22
+     - d2e76df to 2e06b76 (tree stage to GDS of r18)
+     - release 1.1 base: three rounds again, whole sign-off
+     - +0.074 (extracted)
+     - 0
+     - +0.009 (fast)
+     - 0
+     - router 0, kit main rules 0, decks 0 (r25)
+     - 1.077
+     - r22_base_1.1.rst
+   * - r23
+     - 98c1259, from the base of r22
+     - release 1.1 ``eco118`` rounds and whole sign-off
+     - +0.146 at 8.474 (extracted)
+     - 0
+     - +0.046 (fast)
+     - not run
+     - router 0, kit main rules 0
+     - 1.079
+     - r23_eco118_1.1.rst
+   * - r24
+     - 2e06b76 in a clean clone
+     - ``make signoff`` from a clean checkout
+     - as r22 (same databases)
+     - 0
+     - as r22
+     - not run
+     - as r22; stopped before eco118
+     - 1.077
+     - r24_clean_build.rst
+   * - r25
+     - the GDS of r22 and r23
+     - antenna decks, the kit's extra DRC groups
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - see record
+     - not read
+     - r25_decks.rst
 
-``bfi_final.png`` is the routed layout of r18 (``make -C flow image-final``),
+``bfi_final.png`` is the routed layout of r22 (``make -C flow image-final``),
 and ``bfi_congestion.png`` the global-route congestion of r10 (``make -C flow
 congestion``).
 ``bfi_place.png`` is the picture of r05, written by ``make -C flow image``

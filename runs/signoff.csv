@@ -14,17 +14,17 @@ bfi,synth_cells,119629
 bfi,timed_endpoints,44333
 bfi,wire_length_um,4.6637e+06
 bfi-eco118,bench_block_cycles,22843
-bfi-eco118,cell_area_um2,1.0708e+06
+bfi-eco118,cell_area_um2,1.07887e+06
 bfi-eco118,core_area_um2,4.85799e+06
 bfi-eco118,die_area_um2,4.97062e+06
-bfi-eco118,eco_cells,49
-bfi-eco118,excepted_endpoints,12850
+bfi-eco118,eco_cells,125
+bfi-eco118,excepted_endpoints,12844
 bfi-eco118,exceptions,8
-bfi-eco118,hold_slack_ns,0.048114
+bfi-eco118,hold_slack_ns,0.045622
 bfi-eco118,max_delays_ns,15
 bfi-eco118,period_ns,8.474
-bfi-eco118,power_mw,60.7092
-bfi-eco118,setup_slack_ns,0.154564
+bfi-eco118,power_mw,61.1412
+bfi-eco118,setup_slack_ns,0.146105
 bfi-eco118,synth_cells,119629
-bfi-eco118,timed_endpoints,44217
-bfi-eco118,wire_length_um,4.65489e+06
+bfi-eco118,timed_endpoints,44333
+bfi-eco118,wire_length_um,4.66371e+06
