@@ -242,8 +242,10 @@ A stricter reading of the rule, in which a driver protects a gate only from
 the layer where it joins, flagged one standard-cell input on release 1.1's
 first base and two on its first ``eco118`` (run r20). The rounds now give
 diodes to every net within 15% of a layer's ratio, and on the final base
-the stricter reading finds no marker (run r25); for ``eco118`` see the
-release record.
+the stricter reading finds no marker; on ``eco118`` it flags one
+standard-cell input at (3298.4, 972.1) um, Metal1 and Metal2 together 201.35
+against 200 (run r25). Should the SoC's antenna check read the stricter way,
+a diode at that input clears it.
 
 What the SoC provides
 ---------------------

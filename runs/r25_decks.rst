@@ -15,12 +15,17 @@ threads each), ``ANTENNA_VARIANT=eco118`` for ``eco118``:
 
   GDS        kit's deck                      stricter copy                   started
   base       0 markers in 0 of 31 rules      0 markers in 0 of 31 rules      07:49, after the base's whole run (07:48)
-@EDECKROW@
+  eco118     0 markers in 0 of 31 rules      12 markers in 6 of 31 rules (1 gate)  10:04, after its whole run (10:03)
 
 Run r20 found one standard-cell gate on the base and two on ``eco118`` with
 the stricter copy; the rounds' antenna repair with a 15% ratio margin
 (``flow/lib/round.tcl``) gave diodes to 77, 41 and 0 nets in the three base
-rounds, and the stricter copy finds none.
+rounds and 4 and 3 in the ``eco118`` rounds. The stricter copy finds none on
+the base. On ``eco118`` it flags the second gate of run r20 again, at
+(3298.4 to 3299.4, 972.1 to 974.5) um on Metal2 to TopMetal2 (its two
+polygons): Metal2 ratio 198.9, Metal1 and Metal2 together 201.35 against 200,
+no diode. The margin did not take it, so the router reads that gate's
+ratio below 170; why was not read further. It stays open.
 
 Extra DRC groups
 ----------------

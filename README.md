@@ -13,7 +13,7 @@ The specification is [doc/plan.rst](doc/plan.rst) with the interface in [doc/int
 | release | commit it builds from | base (8.771 ns) | `eco118` (8.474 ns) | record |
 |---|---|---|---|---|
 | 1.0 | 1c8e242 | signed off, run r10 | signed off, run r11 | runs/release_1.0.rst |
-| 1.1 | @COMMIT@ | **signed off**: whole run r22 SIGNOFF PASS, `--release` SIGNOFF PASS (30) | @ESTATUS@ | runs/release_1.1.rst |
+| 1.1 | 98c1259 | **signed off**: whole run r22 SIGNOFF PASS, `--release` SIGNOFF PASS (30) | **signed off**: whole run r23 SIGNOFF PASS, `--release` SIGNOFF PASS (31) | runs/release_1.1.rst |
 
 Release 1.1 designs the clock tree again and takes its power out.
 Synthesis gates every group of eight or more enable flops (45 new gates), the SRAM capture flops load only after a read on a registered enable, every gate is copied to the leaf level of an H-tree built on the two root nets, and the base is 59.0 mW with the workload against 77.5 mW in release 1.0 (run r22).
@@ -25,7 +25,7 @@ Release 1.0 stays buildable from commit 1c8e242 (runs/release_1.0.rst).
 
 Release 1.1, base (run r22): the whole `signoff run signoff/bfi.toml --record` ended **SIGNOFF PASS** with 29 checks passed, the power goal of at most 62.0 mW among them (59.041 mW). Run r18's capacitance pin is gone: the rounds now split every output within 20% of its limit, and the pending row for it is removed. `signoff run signoff/bfi.toml --release` on the same database: **SIGNOFF PASS** (30 checks).
 
-Release 1.1, `eco118` (run r23): @ELINE@
+Release 1.1, `eco118` (run r23): the whole `signoff run signoff/bfi_eco118.toml --record` ended **SIGNOFF PASS** (30 checks passed, `frozen` among them), with the power goal of at most 64.2 mW (61.141 mW) and the ECO size goal of at most 2,154 cells (125). The two scripted rounds took the base from -0.223 ns at 8.474 ns (own slack script) to +0.146 ns. A first pass failed setup by 0.106 ns after a pin swap that the round judged on stale parasitics; the rounds now make no pin swaps (run r23). `signoff run signoff/bfi_eco118.toml --release` on the same database: **SIGNOFF PASS** (31 checks).
 
 RTL: one change since release 1.0, in `bfi_sram_512x64`: the capture flops load in the cycle after a read (`read_q`) and hold otherwise, with the power table of run r16 as its reason. The macro changes `A_DOUT` only on a read, so from the first read on the flops hold the same values as before; the bench, coverage, mutants and the proofs of netlist against RTL pass on it.
 
@@ -49,7 +49,7 @@ RTL: one change since release 1.0, in `bfi_sram_512x64`: the capture flops load 
 | `axi_clk` mean against `core_clk` | within 0.15 ns | -0.052 ns | +0.033 ns | -0.044 ns | +0.014 ns | `flow/measure.tcl` |
 | macro clock lead at slow | 0.3 to 0.9 ns | 0.466 to 0.698 ns | 0.543 to 0.809 ns | 0.466 to 0.698 ns | 0.524 to 0.804 ns | `flow/measure.tcl` |
 | clock gate enables at 8.474 ns (R17) | at least the flow's 0.1 ns | | +0.349 ns worst of 1,788 gates | | +0.663 ns worst at 8.771 ns; every path +0.146 ns at 8.474 | `flow/slack.tcl` |
-| kit's antenna deck, stricter copy | 0 markers | 0, 8 gates | 0; stricter copy 0 (run r25) | 0, 8 gates | @EDECKS@ | `make antenna-deck` |
+| kit's antenna deck, stricter copy | 0 markers | 0, 8 gates | 0; stricter copy 0 (run r25) | 0, 8 gates | 0; stricter copy 12 markers on 1 standard-cell gate (201.35 against 200), no SRAM input (run r25) | `make antenna-deck` |
 | kit's extra DRC groups | 0 markers | 0 (run r13) | all finished groups 0 markers; front-end group and LU.c not finished (run r25) | 0 (run r13) | not started (run r25) | `signoff/bfi_decks.toml` |
 | ECO size | 3% of the base's placed cells (goal) | | | 1 of 2,224 | 125 (73 added, 31 resized, 21 moved) of 2,154 | `signoff` frozen |
 | mutants | 85% of 30, 70% of 20 | 90%, 95% | 90%, 95% (survivors 10, 28, 31, 107) | same RTL | same RTL | `signoff` mutants |
@@ -92,7 +92,7 @@ Open:
 - the `eco118` spread: 0.603 ns at slow (run r23); its tree is the base's, frozen;
 - `make signoff` from a clean checkout (run r24) rebuilt the base in one piece in 2 h 37 min to the same databases and GDS as this build folder (base, eco1, eco2, repaired), and its whole run passed; it then stopped with exit status 2, since the base's own clock measurement fails on the spread aim and `signoff-base` ends with that status, so the `eco118` part did not run in the clone;
 - the kit's extra DRC groups: on the base every group that finished has 0 markers (main rules, LU.a, LU.d, LU.d1, back end), but the front-end group and LU.c (3 h and 6 h in run r13) had not finished when the session landed, and on `eco118` none was started (run r25). They started beside two sign-off runs at times, against design review R20's limit of one;
-@DECKSOPEN@
+- the stricter antenna copy (design review R18's test) finds 0 markers on the base but one standard-cell gate on `eco118` (Metal2 ratio 198.9, Metal1 and Metal2 together 201.35 against 200, at (3298.4, 972.1) um, the gate of run r20); the rounds' 15% ratio margin did not take it, so the router's own ratio for it is below 170, which was not read further; the kit's deck and sign-off's antenna check pass (run r25);
 - the density rules fail on the block alone (no fill; the SoC top fills, doc/integration.rst, Fill);
 - sign-off's `[[macro]]` reads the kit's SRAM LEF, so its own antenna check does not count the SRAM's metal; the flow's check does, and the stricter deck is the evidence.
 
