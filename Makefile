@@ -74,6 +74,9 @@ reset-check: place
 	python3 scripts/check_resets.py $(SYNTHESIZED)
 	! python3 scripts/check_resets.py tests/cases/reset_bad.v > build/reset_bad.log
 	grep -q 'without a synchronizer' build/reset_bad.log
+	! python3 scripts/check_resets.py tests/cases/reset_bad_toggle.v > build/reset_bad_toggle.log
+	grep -q 'overrun_toggle.*event toggle clocked by core_clk, reset by u_core_reset_sync' build/reset_bad_toggle.log
+	grep -q 'state.*clocked by core_clk, reset by u_axi_reset_sync' build/reset_bad_toggle.log
 
 # The flow from a clean checkout to GDS, then sign-off and the project's own
 # checks on the final database of each revision: the base at 114 MHz, then
@@ -126,7 +129,15 @@ eco118-frozen:
 SIGNOFF_THREADS = 8
 SIGNOFF_ECO118 = signoff run signoff/bfi_eco118.toml
 
-signoff: signoff-base signoff-eco118
+# Both revisions are built and judged even when the base fails a check, and
+# the status is non-zero if either fails.
+signoff:
+	@base=0; eco118=0; \
+	$(MAKE) signoff-base || base=$$?; \
+	$(MAKE) signoff-eco118 || eco118=$$?; \
+	verdict() { if [ $$1 -eq 0 ]; then echo PASS; else echo "FAIL (exit $$1)"; fi; }; \
+	echo "make signoff: base $$(verdict $$base), eco118 $$(verdict $$eco118)"; \
+	test $$base -eq 0 && test $$eco118 -eq 0
 
 signoff-base:
 	$(MAKE) -C flow THREADS=$(SIGNOFF_THREADS) gds

@@ -72,3 +72,8 @@ set_output_delay {*}$axi_outside -min 0.0 [get_ports {scan_out[7]}]
 # not checked because the synchronizer retimes both edges.
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
+
+# A reset's assertion clears registers that drive macro pins and the other
+# domain, so the paths through the flops' clear arcs are timed as well, which
+# OpenSTA leaves out by default.
+set ::sta_preset_clear_arcs_enabled 1

@@ -64,3 +64,8 @@ set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
 # synchronizers and keep 5 ns; the flow times the bypass at 5 ns too.)
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
+
+# A reset's assertion clears registers that drive macro pins and the other
+# domain, so the paths through the flops' clear arcs are timed as well, which
+# OpenSTA leaves out by default.
+set ::sta_preset_clear_arcs_enabled 1

@@ -140,6 +140,7 @@ module bfi #(
   bfi_input_writer u_input_writer (
     .core_clk         (core_clk),
     .rst_n            (core_reset_n),
+    .event_rst_n      (axi_reset_n),
     .elem_valid       (elem_valid),
     .elem_data        (elem_data),
     .enable           (ctrl_enable),

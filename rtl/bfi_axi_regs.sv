@@ -127,29 +127,21 @@ module bfi_axi_regs #(
   assign coef_read_go = read_addr_held && read_is_coef && coef_port_free && !write_pending;
 
   // toggle events from the core
-  // Events are taken two cycles late and dropped while the core is in reset,
-  // because the core clears its toggles up to two axi_clk edges before
-  // STATUS.CORE_RESET is set. After an AXI reset the history first fills with
-  // real samples, so a toggle left set by the core is not taken as an event.
-  logic [2:0] history_valid;
-
   always_ff @(posedge axi_clk or negedge rst_n) begin
     if (!rst_n) begin
       overrun_history <= '0;
       tag_error_history <= '0;
-      history_valid <= '0;
     end else begin
       overrun_history <= {overrun_history[1:0], overrun_toggle};
       tag_error_history <= {tag_error_history[1:0], tag_error_toggle};
-      history_valid <= {history_valid[1:0], 1'b1};
     end
   end
 
   logic overrun_event;
   logic tag_error_event;
 
-  assign overrun_event = (overrun_history[2] != overrun_history[1]) && core_rst_axi_n && history_valid[2];
-  assign tag_error_event = (tag_error_history[2] != tag_error_history[1]) && core_rst_axi_n && history_valid[2];
+  assign overrun_event = overrun_history[2] != overrun_history[1];
+  assign tag_error_event = tag_error_history[2] != tag_error_history[1];
 
   // read data
   logic [31:0] read_value;

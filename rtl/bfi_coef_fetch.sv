@@ -41,8 +41,8 @@ module bfi_coef_fetch (
   logic        request;
   logic        grant;
 
-  // A request is decided in the cycle it is first seen. The scheduler holds the swap while it is pending, so
-  // an idle engine cannot start between the decision and the access.
+  // A request is decided in the cycle it is first seen. The scheduler holds the engine's start while it is
+  // pending, so an idle engine cannot start between the decision and the access.
   assign request = coef_req && !ack_q && state_q == STATE_IDLE;
   assign grant = request && !engine_busy;
   assign coef_busy = request || (state_q != STATE_IDLE && state_q != STATE_ANSWER);

@@ -1,6 +1,7 @@
 module bfi_input_writer (
   input  logic         core_clk,
   input  logic         rst_n,
+  input  logic         event_rst_n,
 
   input  logic         elem_valid,
   input  logic [35:0]  elem_data,
@@ -189,8 +190,6 @@ module bfi_input_writer (
       overlap_peak <= '0;
       block_shift <= '0;
       fill_set <= 1'b0;
-      overrun_toggle <= 1'b0;
-      tag_error_toggle <= 1'b0;
       tag_error_flipped <= 1'b0;
       overrun_flipped <= 1'b0;
     end else begin
@@ -209,15 +208,24 @@ module bfi_input_writer (
         fill_set <= !fill_set;
       end
 
-      // every overrun word is an event, at most one flip in two cycles as for tag errors
+      // a second flip in the next cycle could fall between two axi_clk edges,
+      // so back-to-back events of one kind give one flip
       overrun_flipped <= overrun_event && !overrun_flipped;
+      tag_error_flipped <= tag_error_event && !tag_error_flipped;
+    end
+  end
+
+  // event toggles
+  // They are cleared by the AXI reset, with the STATUS bits that they set, and not by the core reset, so that
+  // the event of a word taken just before a core reset still reaches STATUS and the reset itself is no event.
+  always_ff @(posedge core_clk or negedge event_rst_n) begin
+    if (!event_rst_n) begin
+      overrun_toggle <= 1'b0;
+      tag_error_toggle <= 1'b0;
+    end else begin
       if (overrun_event && !overrun_flipped) begin
         overrun_toggle <= !overrun_toggle;
       end
-
-      // a second flip in the next cycle could fall between two axi_clk edges,
-      // so back-to-back tag errors give one event
-      tag_error_flipped <= tag_error_event && !tag_error_flipped;
       if (tag_error_event && !tag_error_flipped) begin
         tag_error_toggle <= !tag_error_toggle;
       end

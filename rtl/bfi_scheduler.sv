@@ -230,14 +230,18 @@ module bfi_scheduler #(
 
   // block control
   logic        busy_q;
+  logic        start_pending_q;
   logic        even_q;
   logic [15:0] block_count_q;
   logic [1:0]  block_shift_q;
   logic        swap_next;
+  logic        start_next;
 
   // The writer takes the swap in the cycle it sees it, so a word that follows the last word of a block at once
-  // already goes to the other set.
-  assign swap_next = !busy_q && enable && block_ready && !coef_busy;
+  // already goes to the other set. A coefficient access in progress holds only the engine's start, for at most
+  // four cycles, so that it finishes before the engine uses the coefficient port.
+  assign swap_next = !busy_q && !start_pending_q && enable && block_ready;
+  assign start_next = (swap_next || start_pending_q) && enable && !coef_busy;
   assign swap = swap_next;
   assign busy = busy_q;
   assign block_count = block_count_q;
@@ -698,6 +702,7 @@ module bfi_scheduler #(
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
+      start_pending_q <= 1'b0;
       even_q <= 1'b0;
       block_count_q <= '0;
       block_shift_q <= '0;
@@ -730,8 +735,9 @@ module bfi_scheduler #(
       start_q <= 1'b0;
       unit_hold_q <= unit_hold_q && even_q;
 
-      // set swap
-      if (swap_next) begin
+      // set swap and engine start
+      start_pending_q <= (swap_next || start_pending_q) && enable && coef_busy;
+      if (start_next) begin
         busy_q <= 1'b1;
         even_q <= 1'b0;
         block_shift_q <= block_shift;
@@ -866,7 +872,7 @@ module bfi_scheduler #(
       for (int index = 0; index < 8; index++)
         group_exponent_q[index] <= '0;
     end else begin
-      if (swap_next) begin
+      if (start_next) begin
         exponent_q[0] <= 5'd1;
         exponent_q[1] <= 5'd1;
       end

@@ -23,6 +23,11 @@ SYNCHRONIZERS = {
     "u_core_reset_axi_sync": "axi_clk",
 }
 
+# The input writer's event toggles are core_clk flops cleared by the AXI reset,
+# with the STATUS bits that they set, so that a core reset is no event.
+EVENT_TOGGLE = re.compile(r"^\\?u_input_writer[./](overrun|tag_error)_toggle\b")
+EVENT_TOGGLE_RESET = "u_axi_reset_sync"
+
 
 def parse(path):
     text = open(path).read()
@@ -123,6 +128,13 @@ def main():
         sync_name, sync_clock = owner(source[1])
         if sync_name is None:
             failures.append(f"{name}: reset from {source[1]}, not a reset synchronizer")
+            continue
+        if EVENT_TOGGLE.match(name):
+            if sync_name != EVENT_TOGGLE_RESET or clock_name != "core_clk":
+                failures.append(f"{name}: event toggle clocked by {clock_name}, reset by {sync_name}, "
+                                f"not core_clk and {EVENT_TOGGLE_RESET}")
+                continue
+            counts["event toggles"] = counts.get("event toggles", 0) + 1
             continue
         if clock_name != sync_clock:
             failures.append(f"{name}: clocked by {clock_name}, reset by {sync_name} of {sync_clock}")

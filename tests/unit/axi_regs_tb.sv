@@ -142,15 +142,11 @@ module axi_regs_tb;
     .coef_rdata       (coef_rdata)
   );
 
-  // toggles and the coefficient port as the core drives them
-  always @(posedge core_clk or negedge core_sync_n) begin
-    if (!core_sync_n) begin
+  // toggles, cleared by the AXI reset as in the core
+  always @(posedge core_clk or negedge axi_sync_n) begin
+    if (!axi_sync_n) begin
       overrun_toggle <= 1'b0;
       tag_error_toggle <= 1'b0;
-      ack_q <= 1'b0;
-      ok_q <= 1'b0;
-      rdata_q <= '0;
-      latency_count <= '0;
     end else begin
       if (flip_overrun) begin
         overrun_toggle <= !overrun_toggle;
@@ -158,7 +154,17 @@ module axi_regs_tb;
       if (flip_tag_error) begin
         tag_error_toggle <= !tag_error_toggle;
       end
+    end
+  end
 
+  // coefficient port as the core drives it
+  always @(posedge core_clk or negedge core_sync_n) begin
+    if (!core_sync_n) begin
+      ack_q <= 1'b0;
+      ok_q <= 1'b0;
+      rdata_q <= '0;
+      latency_count <= '0;
+    end else begin
       if (!coef_req) begin
         ack_q <= 1'b0;
         latency_count <= '0;
@@ -612,29 +618,42 @@ module axi_regs_tb;
     expect_equal("events lost to a clear", 64'(w1c_losses), 0);
     end_case("status_clear_meets_event");
 
-    // core reset with CORE_RESET, refusals and no false event from cleared toggles
+    // events from two core cycles before a core reset to one after its edge 0 set STATUS,
+    // and a core reset alone sets nothing
     begin_case();
-    for (int phase = 0; phase < 8; phase++) begin
-      if (!overrun_toggle) begin
-        flip(1'b1);
-      end
-      if (!tag_error_toggle) begin
-        flip(1'b0);
-      end
+    for (int phase = 0; phase < 10; phase++) begin
       core_cycles(12);
       check_write(ADDR_STATUS, 32'h6, 4'hF, OKAY);
       @(posedge axi_clk);
       if (phase % 2 == 1) begin
         @(posedge core_clk);
       end
-      #(1ns + 1ns * (phase / 2));
-      core_rst_n = 1'b0;
-      core_cycles(4 + 5 * (phase / 4));
+      #1ns;
+      fork
+        begin
+          if (phase >= 2) begin
+            repeat (phase / 2 - 1) @(posedge core_clk);
+            #1ns;
+            flip_overrun = 1'b1;
+            flip_tag_error = 1'b1;
+            @(posedge core_clk);
+            #1ns;
+            flip_overrun = 1'b0;
+            flip_tag_error = 1'b0;
+          end
+        end
+        begin
+          repeat (2) @(posedge core_clk);
+          #1ns;
+          core_rst_n = 1'b0;
+        end
+      join
+      core_cycles(10);
       core_rst_n = 1'b1;
       core_cycles(16);
-      check_read(ADDR_STATUS, 32'h0, OKAY);
-      expect_equal("toggle cleared by core reset", 64'(overrun_toggle), 0);
+      check_read(ADDR_STATUS, (phase >= 2) ? 32'h6 : 32'h0, OKAY);
     end
+    check_write(ADDR_STATUS, 32'h6, 4'hF, OKAY);
     core_rst_n = 1'b0;
     core_cycles(12);
     check_read(ADDR_STATUS, 32'h8, OKAY);

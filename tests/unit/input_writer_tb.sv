@@ -14,6 +14,7 @@ module input_writer_tb;
   logic core_clk;
   logic core_rst_n;
   logic rst_n;
+  logic event_rst_n;
 
   initial begin
     core_clk = 1'b0;
@@ -55,6 +56,7 @@ module input_writer_tb;
   bfi_input_writer dut (
     .core_clk         (core_clk),
     .rst_n            (rst_n),
+    .event_rst_n      (event_rst_n),
     .elem_valid       (elem_valid),
     .elem_data        (elem_data),
     .enable           (enable),
@@ -178,6 +180,10 @@ module input_writer_tb;
 
   always @(posedge core_clk) begin
     bit tag_error;
+    if (!event_rst_n) begin
+      ref_overrun_toggle = 1'b0;
+      ref_tag_error_toggle = 1'b0;
+    end
     if (!rst_n) begin
       ref_state = REF_IDLE;
       ref_element = 0;
@@ -186,8 +192,6 @@ module input_writer_tb;
       ref_overrun_flipped = 0;
       ref_tag_error_flipped = 0;
       ref_fill_set = 1'b0;
-      ref_overrun_toggle = 1'b0;
-      ref_tag_error_toggle = 1'b0;
       ref_word_valid = 1'b0;
     end else begin
       tag_error = 0;
@@ -473,8 +477,10 @@ module input_writer_tb;
     elem_data = '0;
     enable = 1'b0;
     core_rst_n = 1'b0;
+    event_rst_n = 1'b0;
     idle_cycles(10);
     core_rst_n = 1'b1;
+    event_rst_n = 1'b1;
     idle_cycles(10);
 
     // words are ignored while CTRL.ENABLE is clear
