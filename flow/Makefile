@@ -272,12 +272,12 @@ measure-bad: $(RESULTS)/4_1_cts.odb lib/clocks.tcl
 	grep -q 'A_CLK has no core_clk' $(WORK)/measure_bad.log
 	grep -q 'means .* apart at slow' $(WORK)/measure_bad.log
 
-# slack per clock and at the macro pins, one session a corner, in func at the
-# base and the eco118 periods and in shift
+# slack per clock, at the macro pins and through the clear arcs, one session a
+# corner, in func at the base and the eco118 periods and in shift
 SLACK_PARASITICS ?= ../build/signoff-full/parasitics
 SLACK_DESIGN ?= $(REPAIRED)/6_final.odb
 SLACK_LOG ?= $(WORK)/slack.log
-slack_run = CORE_PERIOD=$(2) SLACK_CORNER=$$corner SLACK_DESIGN=$< SLACK_SDC=../constraints/bfi_$(1).sdc \
+slack_run = CORE_PERIOD=$(2) SLACK_MODE=$(1) SLACK_CORNER=$$corner SLACK_DESIGN=$< SLACK_SDC=../constraints/bfi_$(1).sdc \
 	SLACK_SPEF=$(SLACK_PARASITICS)/$$view.spef SRAM_VIEWS=$(WORK)/lib FLOW_HOME=$(FLOW_HOME) \
 	$(OPENROAD) slack.tcl | sed -n -e "s/^slack /$(1) $(2) /p" -e "s/^gate /$(1) $(2) gate /p"
 slack: $(SLACK_DESIGN) slack.tcl
@@ -288,7 +288,7 @@ slack: $(SLACK_DESIGN) slack.tcl
 	  $(call slack_run,func,8.474); \
 	  $(call slack_run,shift,40); \
 	done; } | tee $(SLACK_LOG)
-	test `grep -v ' gate ' $(SLACK_LOG) | grep -c '^[a-z]* [0-9.]* [a-z]* '` -eq 48
+	test `grep -v ' gate ' $(SLACK_LOG) | grep -c '^[a-z]* [0-9.]* [a-z]* '` -eq 58
 
 # The wire estimate (bfi/setRC.tcl) is fitted layer by layer to sign-off's
 # extraction of a routed base: this writes the fit and its table from the

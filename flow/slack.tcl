@@ -38,6 +38,20 @@ set end [lindex $ends 0]
 puts [format "slack %s macro_reads setup %.3f ns at %s" $corner [get_property $end slack] \
   [get_full_name [get_property $end endpoint]]]
 
+# reset assertion paths, through the flops' clear arcs
+# The shift mode checks no hold from the reset ports, so it has none to report.
+set clear_pins [get_pins */RESET_B]
+if {![llength $clear_pins]} { error "no RESET_B pin" }
+set clear_checks {setup max hold min}
+if {$::env(SLACK_MODE) eq "shift"} { set clear_checks {setup max} }
+foreach {check side} $clear_checks {
+  set ends [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -through $clear_pins]
+  if {![llength $ends]} { error "no $check path through a clear arc" }
+  set end [lindex $ends 0]
+  puts [format "slack %s reset_clear %s %.3f ns at %s" $corner $check [get_property $end slack] \
+    [get_full_name [get_property $end endpoint]]]
+}
+
 # clock gate enables, each against its gate's own clock
 # A gate whose enable comes straight from a flop has a registered enable;
 # every other one must meet its setup check with the flow's margin.
