@@ -155,18 +155,25 @@ The input writer follows the stream in one of three states.
      - sets ``STATUS.OVERRUN`` and is discarded; every such word does so, and the
        writer returns to sync once the waiting block has been taken
 
-The writer enters sync when ``CTRL.ENABLE`` is set, after a core reset while
-``CTRL.ENABLE`` is set, after an overrun and after a tag error.
+The writer enters sync when ``CTRL.ENABLE`` changes from 0 to 1, after a core
+reset while ``CTRL.ENABLE`` is set, after an overrun and after a tag error.
+A write of 1 while ``CTRL.ENABLE`` is set has no effect.
 A block is complete when samples 64 to 255 of all 16 elements are stored.
 Its last 64 samples of each element are kept, and the next block, if it follows
 without a restart, takes them as its samples 0 to 63.
 A complete block is handed to the engine (the set swap) in the cycle after it is
-complete, or as soon as the engine has finished the block before it, and the
-writer goes on filling the other set with the next word.
+complete, or in the cycle after the last beat of the block before it has been
+taken, and the writer goes on filling the other set with the next word.
+The engine starts on the block in the cycle of the set swap, or up to four
+cycles later while a coefficient access finishes (Where requests meet).
 
+A write of ``CTRL.ENABLE`` applies to the word taken at the ``axi_clk`` edge at
+which it is carried out and to a set swap due at that edge.
+The clear by ``axi_rst_n`` acts at edge 2 of its assertion.
 Clearing ``CTRL.ENABLE`` returns the writer to idle at once and discards a
-partial or waiting block.
-A block already handed to the engine is finished and sent.
+partial or waiting block, and a block whose start waits for a coefficient
+access.
+A block that the engine has started is finished and sent.
 
 Beam stream
 -----------
@@ -214,14 +221,18 @@ addresses and 32-bit data.
 Addresses are word aligned (bits 1:0 are ignored).
 The write address and write data channels are taken independently, each when
 its ready is high, and the write is carried out once both have been taken.
-``s_axi_awready`` and ``s_axi_wready`` are high while the slave has no address or
-no data of a write waiting and no write response outstanding.
+``s_axi_awready`` is high while no write address waits and no write response is
+outstanding, and ``s_axi_wready`` while no write data waits and no write
+response is outstanding.
 ``s_axi_arready`` is high while no read response is outstanding.
 A register access is carried out at the ``axi_clk`` edge after its request
 completes, and its response is valid from the edge after that.
+A register write whose request completes while a coefficient read waits for its
+answer is carried out at the edge from which that read's response is valid.
 Coefficient accesses answer once the core has carried them out or refused them.
 Reserved bits read 0.
-``s_axi_wstrb`` selects the bytes written in every read-write register.
+``s_axi_wstrb`` selects the bytes written in every writable register, the W1C
+bits of ``STATUS`` included.
 
 Responses are OKAY (0) or SLVERR (2).
 SLVERR answers a refused coefficient access and any access to an address not in
@@ -250,8 +261,8 @@ Writes to read-only registers and fields have no effect and answer OKAY.
      - ``STATUS``
      - RO, W1C
      - 0
-     - [0] ``BUSY`` (RO): from a set swap until the last beat of that block
-       has been taken; [1] ``OVERRUN`` (W1C);
+     - [0] ``BUSY`` (RO): from the engine's start on a block until the last
+       beat of that block has been taken; [1] ``OVERRUN`` (W1C);
        [2] ``TAG_ERROR`` (W1C); [3] ``CORE_RESET`` (RO): the core is in reset
    * - 0x00C
      - ``BLOCK_COUNT``
@@ -304,6 +315,12 @@ register's previous value, and the memory receives the register's new value.
 
 ``STATUS.OVERRUN`` and ``STATUS.TAG_ERROR`` are set by their events and cleared
 by writing 1.
+An overrun or a tag error sets its bit at the first ``axi_clk`` edge at least
+six ``core_clk`` cycles after the edge that took its word.
+``BUSY`` is set just after the ``core_clk`` edge that follows the engine's start
+on a block.
+It is cleared, and ``BLOCK_COUNT`` counts the block, just after the ``core_clk``
+edge that follows the block's last beat.
 ``OVERRUN``, ``TAG_ERROR``, ``CTRL`` and the coefficient address and data
 registers belong to the AXI side, so only ``axi_rst_n`` clears them.
 
@@ -332,7 +349,8 @@ the new level of the reset port.
 
    * - event
      - edge
-   * - domain enters reset (every flop of the domain)
+   * - domain enters reset (every flop of the domain, except that the event
+       toggles of the core are cleared by ``axi_rst_n``)
      - just after edge 2 of assertion
    * - domain leaves reset
      - just after edge 2 of release
@@ -348,13 +366,18 @@ the new level of the reset port.
 A coefficient access is refused if ``STATUS.CORE_RESET`` is set at the
 ``axi_clk`` edge at which its request is complete (the later of the address and
 data handshakes for a write, the address handshake for a read).
+A coefficient access whose request completes while the core is in reset is
+refused with no effect, also before ``STATUS.CORE_RESET`` is set.
 The first coefficient access that is carried out after ``core_rst_n`` is released
 is therefore one whose request completes at ``axi_clk`` edge 3 of the release.
 
 ``core_rst_n`` alone returns the writer, the scheduler, the engine and the beam
 reader to idle, discards the partial block, the waiting block and the block in
 the engine, clears ``BLOCK_COUNT`` and drives ``beam_valid`` low.
-Words are ignored while the core is in reset.
+Words are ignored from edge 2 of a ``core_rst_n`` assertion, and the last word
+that the writer handles is the one at edge 1.
+An overrun or a tag error of that word or of an earlier one still sets its
+``STATUS`` bit.
 Registers on the AXI side keep their values, so with ``CTRL.ENABLE`` set the
 writer enters sync when the core leaves reset, and the first block after the
 reset has zero overlap.
@@ -377,6 +400,8 @@ Where requests meet
      - outcome
    * - write and read of one register carried out in the same ``axi_clk`` cycle
      - the read returns the value from before the write
+   * - coefficient accesses whose requests complete in different cycles
+     - they are carried out in the order in which their requests complete
    * - a coefficient write and a coefficient read complete their requests in the
        same cycle
      - the write is carried out first and the read then uses the incremented
@@ -385,17 +410,26 @@ Where requests meet
      - the bit stays set
    * - a coefficient access while a block is in the engine
      - SLVERR, no effect
-   * - a coefficient access whose request completes in the cycle of a set swap
-       or just before it
-     - the core decides in one ``core_clk`` cycle: if the engine was idle the
-       access is carried out and the swap waits for it to finish (at most four
-       ``core_clk`` cycles), otherwise the access is refused
+   * - a coefficient access whose request completes just before the last word
+       of a block, with the engine idle
+     - an access whose request completes ``k`` cycles before the edge that
+       takes the last word, for ``k`` from 1 to 4, is carried out, and the
+       engine starts on the block ``5 - k`` cycles after the set swap; one that
+       completes at that edge or later is refused; the writer swaps sets on
+       time in every case
+   * - a coefficient access whose request completes just before the last beat
+       of the block in the engine, with a complete block waiting
+     - an access whose request completes one cycle before the edge that takes
+       the last beat is carried out, and the engine starts on the waiting block
+       four cycles after the set swap; one that completes at that edge or later
+       is refused; the writer swaps sets on time in every case
    * - a coefficient access pending when the core enters reset
      - SLVERR; a write that had already reached the memory is kept
    * - a coefficient access while ``STATUS.CORE_RESET`` is set
      - SLVERR, no effect
    * - the last word of a block and the set swap
-     - the swap follows the last word; the next word goes to the other set
+     - the swap follows the last word; the next word goes to the other set,
+       also while the engine's start waits for a coefficient access
    * - a word while a complete block waits for the engine
      - overrun: the word is discarded and the writer restarts at tag 0 with zero
        overlap after the swap

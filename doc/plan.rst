@@ -256,7 +256,7 @@ With ``W(N, k) = exp(-2 pi i k / N)``, rounded to Q1.15 as
      - ``W(4, 0)``, ``W(4, 1)``
    * - range 7 (stride 1)
      - 1 (127)
-     - ``W(2, 0)``, ``W(2, 0)``
+     - ``W(2, 0)``, ``W(2, 0)`` (half 1 is not read)
    * - spatial ``t`` = 0 to 3 (stride ``T = 2**(3-t)``)
      - ``T`` (0, 8, 12, 14)
      - ``W(2T, j)`` in both halves
@@ -277,8 +277,9 @@ on them:
   each being the lower position;
 * within: (X half 0, X half 1) and (Y half 0, Y half 1).
 
-Both units use the same coefficient word in a slot, half 0 for their first
-butterfly and half 1 for their second.
+Both units use the same coefficient word in a slot, in across mode half 0 for
+their first butterfly and half 1 for their second; in within mode both take
+half 0.
 The tables below give, for each stage, the set of slots.
 Unit 0 takes words X0 and Y0, unit 1 takes X1 and Y1.
 ``(e, rr).w`` is word ``w`` of row ``32e + rr``.
@@ -398,7 +399,7 @@ or repeat.
 Schedule
 --------
 
-Slots issue on even cycles of the engine (counted from the set swap), one slot
+Slots issue on even cycles of the engine (counted from its start), one slot
 every two cycles with two units and one every four with one unit.
 Write-backs land on odd cycles, so reads and writes never meet on a bank.
 
@@ -435,7 +436,13 @@ Schedule results from the reference model
 The cycle-level schedule model (``python3 model/schedule.py``) replays every
 read and write-back of one block, with the reader taking a row whenever one of
 its two row buffers is free and the port taking one beat a cycle.
-Cycle 0 is the set swap and the first range read.
+Cycle 0 is the engine's start and the first range read.
+The measured figures are counted from the set swap with the engine idle and
+``beam_ready`` held high: the testbench's ``FIGURE block_cycles`` for two units,
+and for one unit the engine's unit bench (``make unit-engine``), which starts
+its count one cycle earlier and prints 41,594 (22,842 for two units).
+A one-unit build is held to 48,000 cycles, half the sustained rate, at which the
+unit bench feeds it blocks and which it checks.
 
 .. list-table::
    :header-rows: 1
@@ -443,9 +450,15 @@ Cycle 0 is the set swap and the first range read.
    * - figure
      - two units
      - one unit
-   * - cycles from the set swap to the last beat
+   * - cycles from the set swap to the last beat, model
      - 22,838
      - 42,806
+   * - cycles from the set swap to the last beat, measured
+     - 22,843
+     - 41,595
+   * - bound
+     - 24,000
+     - 48,000
    * - cycles in which two accesses meet on one bank
      - 0
      - 0
@@ -761,8 +774,15 @@ Each reset port feeds one ``bfi_reset_sync`` in its own domain, whose three flop
 sample the port as data.
 Both assertion and release are therefore synchronous, and every flop of the
 domain, the port registers included, is reset by its output.
+The exception is the input writer's two event toggles: they are ``core_clk``
+flops cleared by the AXI reset, together with the ``STATUS`` bits that they set,
+so that a core reset is no event and the event of a word taken just before it
+is not lost.
 No asynchronous edge of either reset reaches a flop that drives a macro pin or
 crosses to the other domain.
+The constraints time the paths from each synchronizer through the flops' clear
+arcs to the next register or macro pin in every mode, so the clear reaches
+every flop within the cycle after the edge at which the domain enters reset.
 A second synchronizer brings ``core_rst_n`` into the ``axi_clk`` domain, where
 it refuses coefficient accesses while the core is in reset.
 In ``test_mode`` the synchronizers pass their port through.

@@ -349,6 +349,8 @@ module bfi_engine_tb;
     $display("longest block: %0d cycles", longest);
     if (BUTTERFLY_UNITS == 2)
       check(longest > 0 && longest <= CYCLE_LIMIT, $sformatf("block cycles %0d within %0d", longest, CYCLE_LIMIT));
+    else
+      check(longest > 0 && longest <= 2 * CYCLE_LIMIT, $sformatf("block cycles %0d within %0d", longest, 2 * CYCLE_LIMIT));
 
     // core reset in mid-block, then a restart from sample 0 under output backpressure
     compare_on = 1'b0;
