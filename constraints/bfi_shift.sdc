@@ -65,6 +65,11 @@ set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
 
+# Through a chain's last flop a reset port reaches scan_out, a path from port to
+# port. The tester drives the port 10 ns into the period and samples scan_out
+# 10 ns before its end, so the path has 20 ns beyond the output budget.
+set_max_delay 30.0 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}] -to [get_ports {scan_out[*]}]
+
 # A reset's assertion clears registers that drive macro pins and the other
 # domain, so the paths through the flops' clear arcs are timed as well, which
 # OpenSTA leaves out by default.

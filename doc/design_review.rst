@@ -103,15 +103,18 @@ Every row has its test or run.
        flop or a macro control flop.
      - medium
      - Every flop of a domain is reset by a synchronizer that synchronizes both
-       assertion and release (row R15).
+       assertion and release (row R15), and the input writer's event toggles by
+       the AXI one; the paths through the flops' clear arcs are timed in both
+       modes.
      - ``scripts/check_resets.py`` on the synthesized and the final netlist
        (run r10: 6,316 flops, pass); ``test=coef`` and ``test=core_reset``
    * - R11
      - A coefficient write accepted at the starting swap could be dropped after
        OKAY or land inside the block.
      - medium
-     - ``bfi_coef_fetch`` decides each access in one core cycle and holds the swap
-       until a granted access is done.
+     - ``bfi_coef_fetch`` decides each access in one core cycle, and the
+       scheduler holds the engine's start, not the set swap, until a granted
+       access is done.
      - ``test=coef_swap``
    * - R12
      - The ECO margin covered ``core_clk`` only, while ``axi_clk`` also shrinks by

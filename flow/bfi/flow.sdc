@@ -7,3 +7,15 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -max 2.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
+
+# With test_mode free the reset ports reach the flops' clear arcs through the
+# bypass, which only shift mode selects, so beyond a clear arc they keep the
+# shift mode's budgets (constraints/bfi_shift.sdc).
+set clear_pins [get_pins */RESET_B]
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}] -through $clear_pins
+set_max_delay 30.0 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}] -through $clear_pins \
+  -to [get_ports {scan_out[*]}]
+
+# Both mode SDCs hold test_mode constant, so no path from it continues through a
+# clear arc; only the flow's free test_mode makes them.
+set_false_path -from [get_ports test_mode] -through $clear_pins
