@@ -38,16 +38,23 @@ set end [lindex $ends 0]
 puts [format "slack %s macro_reads setup %.3f ns at %s" $corner [get_property $end slack] \
   [get_full_name [get_property $end endpoint]]]
 
-# reset assertion paths, through the flops' clear arcs
-# The shift mode checks no hold from the reset ports, so it has none to report.
+# reset assertion paths, through the flops' clear arcs and on from their outputs
+# Paths that end at a reset pin are the recovery and removal checks, left out
+# here. The shift mode checks no hold from the reset ports, so it has none to
+# report.
 set clear_pins [get_pins */RESET_B]
 if {![llength $clear_pins]} { error "no RESET_B pin" }
+set cleared_outputs [get_pins -of_objects [get_cells -of_objects $clear_pins] -filter "direction == output"]
 set clear_checks {setup max hold min}
 if {$::env(SLACK_MODE) eq "shift"} { set clear_checks {setup max} }
 foreach {check side} $clear_checks {
-  set ends [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -through $clear_pins]
+  set ends [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -through $clear_pins \
+    -through $cleared_outputs]
   if {![llength $ends]} { error "no $check path through a clear arc" }
   set end [lindex $ends 0]
+  foreach path $ends {
+    if {[get_property $path slack] < [get_property $end slack]} { set end $path }
+  }
   puts [format "slack %s reset_clear %s %.3f ns at %s" $corner $check [get_property $end slack] \
     [get_full_name [get_property $end endpoint]]]
 }
