@@ -310,6 +310,8 @@ Each is carried out only while ``STATUS.BUSY`` and ``STATUS.CORE_RESET`` are
 clear, and is then answered OKAY and followed by an increment of ``COEF_ADDR``
 (wrapping at 512).
 Otherwise it is answered SLVERR and changes nothing, ``COEF_ADDR`` included.
+Around the last word of a block and the last beat of a block in the engine the
+core decides instead, as given in Where requests meet.
 The bytes that ``s_axi_wstrb`` leaves out of a ``COEF_WDATA_HI`` write keep the
 register's previous value, and the memory receives the register's new value.
 

@@ -54,6 +54,14 @@ module bfi_tb;
 
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+
+  localparam int SWAP_ACCESS_NONE = 0;
+  localparam int SWAP_ACCESS_READ = 1;
+  localparam int SWAP_ACCESS_WRITE = 2;
+
+  localparam int EVENT_TAG_ERROR = 1;
+  localparam int EVENT_OVERRUN = 2;
 
   // ports
   logic core_clk = 1'b0;
@@ -431,6 +439,7 @@ module bfi_tb;
   int ready_mode = READY_HIGH;
   bit ready_hold = 1'b0;
   int ready_hold_block = -1;
+  int ready_hold_until = 32'h7fff_ffff;
   int ready_chance = 8;
 
   function automatic logic [35:0] source_word(input int index);
@@ -471,8 +480,8 @@ module bfi_tb;
         ready_chance = $urandom_range(0, 8);
       beam_ready = $urandom_range(0, 7) < ready_chance;
     end else
-      beam_ready = 1'b1;
-    if (ready_hold && sink_block == ready_hold_block && sink_beat == BLOCK - 1)
+      beam_ready = ready_mode != READY_LOW;
+    if (ready_hold && sink_block == ready_hold_block && sink_beat == BLOCK - 1 && take < ready_hold_until)
       beam_ready = 1'b0;
 
     // element words
@@ -1521,6 +1530,292 @@ module bfi_tb;
     check_block_count(1);
   endtask
 
+  function automatic string pick(input bit first, input string when_set, input string when_clear);
+    return first ? when_set : when_clear;
+  endfunction
+
+  // coefficient access around a starting swap
+  int swap_reference_span = -1;
+  int waiting_reference_span = -1;
+
+  task automatic coef_at_swap_point(input int offset, input int access, input int word);
+    int target;
+    int take_last;
+    int first_plan;
+    int span;
+    bit carried_out;
+    logic [63:0] value;
+    string label;
+
+    label = $sformatf("%s %0d cycles from the last word of the block", pick(access == SWAP_ACCESS_WRITE, "write", "read"),
+                      offset);
+    if (access == SWAP_ACCESS_NONE)
+      label = "no access";
+    set_coef_address(word);
+    if (access == SWAP_ACCESS_WRITE)
+      set_coef_wdata_lo(coef_image[word][31:0]);
+
+    // the request completes at core edge 2 * target - 1
+    target = axi_edge + (BLOCK + 64) / 2;
+    take_last = 2 * target - 1 - offset;
+    first_plan = plan_len;
+    plan_add(EXPECT_S0, 0, 2);
+    source_go(STREAM_MAIN, 0, 2 * BLOCK, SOURCE_FULL, 0, 0, first_plan, take_last - BLOCK + 1);
+
+    if (access == SWAP_ACCESS_READ) begin
+      axi_read_at(target, REG_COEF_RDATA_LO);
+      if (read_resp !== (offset < 0 ? OKAY : SLVERR))
+        fail($sformatf("coefficient %s answered %b", label, read_resp));
+      if (read_resp === OKAY) begin
+        if (read_data !== coef_model[word][31:0])
+          fail($sformatf("coefficient %s returned %08h, expected %08h", label, read_data, coef_model[word][31:0]));
+        coef_address = coef_address + 1;
+      end
+      $display("coefficient %s: %s", label, pick(read_resp === OKAY, "OKAY", "SLVERR"));
+    end
+
+    // write back the word from coef.hex, so the expected beats still hold
+    if (access == SWAP_ACCESS_WRITE) begin
+      axi_write_at(target, REG_COEF_WDATA_HI, coef_image[word][63:32]);
+      coef_write_outcome(coef_image[word][63:32], offset < 0 ? OKAY : SLVERR);
+      $display("coefficient %s: %s", label, pick(write_resp === OKAY, "OKAY", "SLVERR"));
+    end
+
+    // block 1 complete and waiting behind block 0
+    wait_block_sent(first_plan + 1, 8000);
+    if (source_done_cycle[first_plan] != take_last)
+      fail("last word of block 0 not taken at the planned edge");
+    wait_core(20);
+    axi_read(REG_STATUS);
+    if (read_data[STATUS_OVERRUN] !== 1'b0)
+      fail($sformatf("OVERRUN set by the words of block 1 after a coefficient %s", label));
+    check_status(1, 0, 0);
+
+    wait_blocks(sink_done + 2, 60000);
+
+    // a carried-out access delays the engine's start, and so every beat, by 5 + offset cycles
+    span = sink_end_cycle[first_plan] - take_last;
+    $display("%s: last beat of block 0 %0d cycles after its last word", label, span);
+    if (access == SWAP_ACCESS_NONE)
+      swap_reference_span = span;
+    else if (span != swap_reference_span + (offset < 0 ? 5 + offset : 0))
+      fail($sformatf("last beat of block 0 came %0d cycles after its last word with a coefficient %s, %0d without",
+                     span, label, swap_reference_span));
+    wait_core(100);
+    check_status(0, 0, 0);
+    check_coef_address();
+    set_coef_address(word);
+    coef_read_word(OKAY, carried_out, value);
+    coef_compare(word, value);
+
+    // restart with zero overlap
+    enable(1'b0);
+    enable(1'b1);
+  endtask
+
+  // coefficient read as the engine finishes
+  task automatic coef_at_swap_waiting(input bit access);
+    int target;
+    int last_beat;
+    int first_plan;
+    int limit;
+    int span;
+    bit carried_out;
+    logic [63:0] value;
+    string label;
+
+    label = pick(access, "read one cycle before the last beat", "no access");
+    set_coef_address(340);
+    first_plan = plan_len;
+    plan_add(EXPECT_S0, 0, 3);
+    ready_hold_block = first_plan;
+    ready_hold_until = 32'h7fff_ffff;
+    ready_hold = 1'b1;
+    source_go(STREAM_MAIN, 0, 2 * BLOCK, SOURCE_FULL, 0, 0, first_plan, cycle + 2);
+    limit = cycle + 40000;
+    while (!(sink_block == first_plan && sink_beat == BLOCK - 1)) begin
+      if (cycle > limit)
+        fail("last beat of block 0 not reached");
+      core_step();
+    end
+    wait_core(20);
+    check_status(1, 0, 0);
+
+    // request, last beat and block 2 on consecutive edges
+    target = axi_edge + 8;
+    last_beat = 2 * target;
+    ready_hold_until = last_beat;
+    source_go(STREAM_MAIN, 2 * BLOCK, 3 * BLOCK, SOURCE_FULL, 0, 0, first_plan, last_beat + 1);
+    if (access) begin
+      axi_read_at(target, REG_COEF_RDATA_LO);
+      if (read_resp !== OKAY || read_data !== coef_model[340][31:0])
+        fail($sformatf("coefficient %s answered %b with %08h, expected OKAY with %08h", label, read_resp, read_data,
+                       coef_model[340][31:0]));
+      coef_address = coef_address + 1;
+      $display("coefficient %s: OKAY", label);
+    end
+
+    wait_block_sent(first_plan + 2, 8000);
+    if (sink_end_cycle[first_plan] != last_beat)
+      fail($sformatf("last beat of block 0 taken at cycle %0d, not %0d", sink_end_cycle[first_plan], last_beat));
+    wait_core(20);
+    axi_read(REG_STATUS);
+    if (read_data[STATUS_OVERRUN] !== 1'b0)
+      fail($sformatf("OVERRUN set by words after the last beat of a block, with %s", label));
+    check_status(1, 0, 0);
+
+    wait_blocks(sink_done + 2, 60000);
+    ready_hold = 1'b0;
+    ready_hold_until = 32'h7fff_ffff;
+
+    // the read holds the start of block 1 for four cycles
+    span = sink_end_cycle[first_plan + 1] - last_beat;
+    $display("%s: last beat of block 1 %0d cycles after that of block 0", label, span);
+    if (!access)
+      waiting_reference_span = span;
+    else if (span != waiting_reference_span + 4)
+      fail($sformatf("last beat of block 1 came %0d cycles after that of block 0 with a coefficient %s, %0d without",
+                     span, label, waiting_reference_span));
+    wait_core(100);
+    check_status(0, 0, 0);
+    check_coef_address();
+    set_coef_address(340);
+    coef_read_word(OKAY, carried_out, value);
+    coef_compare(340, value);
+    enable(1'b0);
+    enable(1'b1);
+  endtask
+
+  task automatic test_coef_at_swap();
+    watchdog_cycles = cycle + 700000;
+    coef_load(coef_image);
+    enable(1'b1);
+    coef_at_swap_point(0, SWAP_ACCESS_NONE, 0);
+    coef_at_swap_point(-2, SWAP_ACCESS_READ, 318);
+    coef_at_swap_point(-2, SWAP_ACCESS_WRITE, 330);
+    for (int offset = -4; offset <= 2; offset++)
+      if (offset != -2)
+        coef_at_swap_point(offset, SWAP_ACCESS_READ, 320 + offset);
+    coef_at_swap_waiting(1'b0);
+    coef_at_swap_waiting(1'b1);
+    wait_core(100);
+    check_status(0, 0, 0);
+    check_block_count(sink_done);
+  endtask
+
+  // block 1 waiting behind a held block 0
+  task automatic block_waiting();
+    plan_add(EXPECT_S0, 0, 1);
+    ready_mode = READY_LOW;
+    source_go(STREAM_MAIN, 0, 2 * BLOCK, SOURCE_FULL, 0, 0, plan_len - 1, cycle + 2);
+    wait_source_idle(8000);
+    wait_core(20);
+    check_status(1, 0, 0);
+  endtask
+
+  // ten-cycle core reset from edge0
+  task automatic core_reset_at(input int edge0);
+    wait_cycle(edge0 - 1);
+    core_rst_n = 1'b0;
+    core_edge0 = edge0;
+    core_axi_edge0 = axi_edge + 1;
+    wait_cycle(edge0 + 9);
+    core_rst_n = 1'b1;
+    core_edge0 = edge0 + 10;
+    core_axi_edge0 = axi_edge + 1;
+    ready_mode = READY_HIGH;
+    wait_core(16);
+  endtask
+
+  // event word near edge 0 of a core reset
+  task automatic status_at_reset_point(input int kind, input int offset, input bit joint);
+    int edge0;
+    bit taken;
+    string label;
+
+    label = $sformatf("%s at edge %0d of a core reset, edge 0 %s", pick(kind == EVENT_OVERRUN, "overrun", "tag error"),
+                      offset, pick(joint, "on an axi edge", "between axi edges"));
+    check_status(0, 0, 0);
+    if (kind == EVENT_OVERRUN)
+      block_waiting();
+
+    // axi edges are the odd core edges
+    edge0 = cycle + 40;
+    if (edge0 % 2 != joint)
+      edge0 = edge0 + 1;
+    if (kind == EVENT_TAG_ERROR) begin
+      source_corrupt = 20;
+      source_corrupt_tag = 4'd9;
+      source_go(STREAM_MAIN, 0, 21, SOURCE_FULL, 0, 0, 40, edge0 + offset - 20);
+    end else
+      source_go(STREAM_MAIN, 2 * BLOCK, 2 * BLOCK + 1, SOURCE_FULL, 0, 0, 40, edge0 + offset);
+    core_reset_at(edge0);
+    source_stop();
+    source_corrupt = -1;
+
+    taken = offset <= 1;
+    axi_read(REG_STATUS);
+    if (kind == EVENT_TAG_ERROR && read_data[STATUS_TAG_ERROR] !== taken)
+      fail($sformatf("TAG_ERROR reads %b after the %s", read_data[STATUS_TAG_ERROR], label));
+    if (kind == EVENT_OVERRUN && read_data[STATUS_OVERRUN] !== taken)
+      fail($sformatf("OVERRUN reads %b after the %s", read_data[STATUS_OVERRUN], label));
+    check_status(0, kind == EVENT_OVERRUN && taken, kind == EVENT_TAG_ERROR && taken);
+    reg_write(REG_STATUS, 32'h6);
+    $display("%s: STATUS bit %0d", label, taken);
+  endtask
+
+  // core reset after one cleared event
+  task automatic status_at_reset_quiet(input int kind, input bit joint);
+    string label;
+
+    label = $sformatf("core reset %s after one %s that was cleared", pick(joint, "on an axi edge", "between axi edges"),
+                      pick(kind == EVENT_OVERRUN, "overrun", "tag error"));
+    check_status(0, 0, 0);
+    if (kind == EVENT_TAG_ERROR) begin
+      source_corrupt = 20;
+      source_corrupt_tag = 4'd9;
+      source_go(STREAM_MAIN, 0, 21, SOURCE_FULL, 0, 0, 40, cycle + 2);
+      wait_source_idle(100);
+      source_corrupt = -1;
+      wait_core(20);
+      check_status(0, 0, 1);
+      reg_write(REG_STATUS, 32'h4);
+      check_status(0, 0, 0);
+    end else begin
+      block_waiting();
+      source_go(STREAM_MAIN, 2 * BLOCK, 2 * BLOCK + 1, SOURCE_FULL, 0, 0, 40, cycle + 2);
+      wait_source_idle(100);
+      wait_core(20);
+      check_status(1, 1, 0);
+      reg_write(REG_STATUS, 32'h2);
+      check_status(1, 0, 0);
+    end
+    source_stop();
+    wait_core(200);
+    core_reset_at(cycle + 2 + ((cycle + 2) % 2 != joint));
+
+    axi_read(REG_STATUS);
+    if (read_data[STATUS_OVERRUN] !== 1'b0 || read_data[STATUS_TAG_ERROR] !== 1'b0)
+      fail($sformatf("STATUS reads %08h after a %s", read_data, label));
+    check_status(0, 0, 0);
+  endtask
+
+  task automatic test_status_at_core_reset();
+    watchdog_cycles = cycle + 150000;
+    coef_load(coef_image);
+    enable(1'b1);
+    for (int joint = 0; joint < 2; joint++)
+      for (int offset = -2; offset <= 2; offset++) begin
+        status_at_reset_point(EVENT_TAG_ERROR, offset, joint);
+        status_at_reset_point(EVENT_OVERRUN, offset, joint);
+      end
+    for (int joint = 0; joint < 2; joint++) begin
+      status_at_reset_quiet(EVENT_TAG_ERROR, joint);
+      status_at_reset_quiet(EVENT_OVERRUN, joint);
+    end
+    check_block_count(0);
+  endtask
+
   // core reset released at every element position of the sample before a start at 1000 + 24t
   task automatic test_reset_phase();
     int start_word;
@@ -2044,6 +2339,8 @@ module bfi_tb;
     wait (test_started);
     if (test_name == "core_reset") begin
       test_core_reset();
+      enable(1'b0);
+      test_status_at_core_reset();
       test_done = 1'b1;
     end
   end
@@ -2068,6 +2365,8 @@ module bfi_tb;
     wait (test_started);
     if (test_name == "coef_swap") begin
       test_coef_swap();
+      enable(1'b0);
+      test_coef_at_swap();
       test_done = 1'b1;
     end
   end
