@@ -1,5 +1,13 @@
 source $::env(FUNC_SDC)
 
+# Until the tree is built the reset nets are not buffered for timing, and
+# their estimate makes every path behind a clear arc critical, which drove
+# placement to buffer the whole design: the clear arcs are timed from the tree
+# stage on.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set ::sta_preset_clear_arcs_enabled 0
+}
+
 # The flow leaves scan and test controls free and times them as inputs, so that
 # their nets are buffered and the shift paths get hold repair. The mode SDCs
 # hold them by case analysis.
