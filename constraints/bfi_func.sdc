@@ -77,3 +77,31 @@ set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
 # domain, so the paths through the flops' clear arcs are timed as well, which
 # OpenSTA leaves out by default.
 set ::sta_preset_clear_arcs_enabled 1
+
+# A synchronizer's output stays low from just after the edge that launches it
+# to at least the next edge, and every flop that it clears is held cleared at
+# that edge (scripts/check_resets.py checks that each takes its reset from the
+# synchronizer of its own clock). Such a flop therefore first captures two
+# edges after the launch, so paths through clear arcs to flops of the same
+# reset have two cycles. Hold stays at the launch edge.
+set clear_pins [get_pins */RESET_B]
+set core_clear [get_pins u_core_reset_sync.u_bypass/X]
+set axi_clear [get_pins u_axi_reset_sync.u_bypass/X]
+set_multicycle_path 2 -setup -through $core_clear -through $clear_pins
+set_multicycle_path 1 -hold -through $core_clear -through $clear_pins
+set_multicycle_path 2 -setup -through $axi_clear -through $clear_pins
+set_multicycle_path 1 -hold -through $axi_clear -through $clear_pins
+
+# Macro pins, the ports and the other domain's registers are not cleared with
+# their source, and neither are the input writer's event toggles, which the AXI
+# reset clears: paths to them keep one cycle.
+set macro_inputs [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"]
+set event_toggles [get_cells {u_input_writer.overrun_toggle* u_input_writer.tag_error_toggle*}]
+foreach ends [list $macro_inputs [all_outputs] $event_toggles [get_clocks axi_clk]] {
+  set_multicycle_path 1 -setup -through $core_clear -through $clear_pins -to $ends
+  set_multicycle_path 0 -hold -through $core_clear -through $clear_pins -to $ends
+}
+foreach ends [list [all_outputs] [get_clocks core_clk]] {
+  set_multicycle_path 1 -setup -through $axi_clear -through $clear_pins -to $ends
+  set_multicycle_path 0 -hold -through $axi_clear -through $clear_pins -to $ends
+}

@@ -781,8 +781,12 @@ is not lost.
 No asynchronous edge of either reset reaches a flop that drives a macro pin or
 crosses to the other domain.
 The constraints time the paths from each synchronizer through the flops' clear
-arcs to the next register or macro pin in every mode, so the clear reaches
-every flop within the cycle after the edge at which the domain enters reset.
+arcs in every mode.
+A path to a macro pin, a port, or a register that the same reset does not clear
+(the other domain's registers and the event toggles) has one cycle.
+A path to a register that the same reset clears has two, because that register
+is held cleared at the edge after the launch and first captures at the edge
+after that.
 A second synchronizer brings ``core_rst_n`` into the ``axi_clk`` domain, where
 it refuses coefficient accesses while the core is in reset.
 In ``test_mode`` the synchronizers pass their port through.
