@@ -71,6 +71,12 @@ proc ::split_long_nets {buffer_cell {cap_margin 0}} {
         lappend loads [list $pin $x $y]
       }
     }
+    # an output port is a load too, at its pin
+    foreach port [get_ports -of_objects $net] {
+      lassign [[sta::sta_to_db_port $port] getFirstPinLocation] ok x y
+      if {!$ok} { error "split_long_nets: no location for port [get_full_name $port]" }
+      lappend loads [list $port $x $y]
+    }
     if {$driver eq "" || ![llength $loads]} { error "split_long_nets: $name has no driver or no load" }
     lassign $driver dx dy
     set far 0
