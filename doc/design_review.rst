@@ -107,7 +107,9 @@ Every row has its test or run.
        the AXI one; the paths through the flops' clear arcs are timed in both
        modes.
      - ``scripts/check_resets.py`` on the synthesized and the final netlist
-       (run r10: 6,316 flops, pass); ``test=coef`` and ``test=core_reset``
+       (run r10: 6,316 flops, pass; run r26: pass, the event toggles on the
+       AXI synchronizer); ``test=coef`` and ``test=core_reset``; the
+       clear-arc paths in ``make -C flow slack`` (run r26)
    * - R11
      - A coefficient write accepted at the starting swap could be dropped after
        OKAY or land inside the block.
@@ -115,7 +117,8 @@ Every row has its test or run.
      - ``bfi_coef_fetch`` decides each access in one core cycle, and the
        scheduler holds the engine's start, not the set swap, until a granted
        access is done.
-     - ``test=coef_swap``
+     - ``test=coef_swap``, with accesses around a block's last word at one
+       word a cycle (run r27)
    * - R12
      - The ECO margin covered ``core_clk`` only, while ``axi_clk`` also shrinks by
        0.594 ns.

@@ -106,6 +106,10 @@ The edges at which each reset acts and the first accepted transfer after its
 release are given in the interface document (Resets).
 In ``test_mode`` the synchronizers are bypassed and the ports reset the block
 directly.
+From release 1.2 on, the block's constraints set OpenSTA's
+``sta_preset_clear_arcs_enabled``, so that the paths through the flops' clear
+arcs are timed, and the SDC of each view carries the setting; a top that times
+the block flat should keep it. Release 1.1's views do not time them.
 
 Pins
 ----

@@ -273,8 +273,28 @@ committed unchanged after those runs.
      - see record
      - not read
      - r25_decks.rst
+   * - r26
+     - c64be92, then c5fc342 in the same clean clone
+     - release 1.2 base: synthesis to GDS, three rounds, whole sign-off; stopped before ``eco118``
+     - +0.006 (extracted)
+     - 0
+     - -0.159 (slow, 6 scan inputs)
+     - 0
+     - router 0, kit main rules 0
+     - 1.084
+     - r26_release_1.2.rst
+   * - r27
+     - 9b5da86 (old RTL: b17e5a5)
+     - testbench, coverage, mutants of the new RTL
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+     - r27_input_path_tests.rst
 
-``bfi_final.png`` is the routed layout of r22 (``make -C flow image-final``),
+``bfi_final.png`` is the routed layout of r26 (``make -C flow image-final``),
 and ``bfi_congestion.png`` the global-route congestion of r10 (``make -C flow
 congestion``).
 ``bfi_place.png`` is the picture of r05, written by ``make -C flow image``

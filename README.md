@@ -4,7 +4,7 @@
 It forms 256-sample overlap-save blocks from a 16-element stream, runs range FFTs, the matched filter of both bands, spatial FFTs and inverse range FFTs in place in two sets of spectra banks, and sends 16 beams of 96 range samples per band to image formation.
 Two revisions ship: the base at 114 MHz, and `eco118` at 118 MHz, made from the routed base database by timing ECO rounds with no RTL change.
 
-![bfi after routing, run r22: macros tan with their pin edges green, standard cells grey](runs/bfi_final.png)
+![bfi after routing, run r26 (base of release 1.2): macros tan with their pin edges green, standard cells grey](runs/bfi_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with the interface in [doc/interface.rst](doc/interface.rst), the integration notes are in [doc/integration.rst](doc/integration.rst), and the review findings and their tests are in [doc/design_review.rst](doc/design_review.rst).
 
@@ -12,52 +12,57 @@ The specification is [doc/plan.rst](doc/plan.rst) with the interface in [doc/int
 
 | release | commit it builds from | base (8.771 ns) | `eco118` (8.474 ns) | record |
 |---|---|---|---|---|
-| 1.0 | 1c8e242 | signed off, run r10 | signed off, run r11 | runs/release_1.0.rst |
-| 1.1 | 98c1259 | **signed off**: whole run r22 SIGNOFF PASS, `--release` SIGNOFF PASS (30) | **signed off**: whole run r23 SIGNOFF PASS, `--release` SIGNOFF PASS (31) | runs/release_1.1.rst |
+| 1.0 | 1c8e242 | signed off: whole run r10; `make signoff` from a clean checkout passed (run r14) with nothing pending | signed off: whole run r11 and the same clean run | runs/release_1.0.rst |
+| 1.1 | 98c1259 | not signed off: whole run r22 and `--release` SIGNOFF PASS, but the own clock measurement fails the spread aim and two rows stayed pending | not signed off: whole run r23 and `--release` SIGNOFF PASS, but the clean `make signoff` of run r24 stopped after the base, so `eco118` never ran from a clean checkout | runs/release_1.1.rst |
+| 1.2 | not released | laid out again (run r26), **not signed off**: whole run and `--release` SIGNOFF FAIL on hold (6 scan inputs) and on one port register's clock skew | **not built** | runs/r26_release_1.2.rst |
 
-Release 1.1 designs the clock tree again and takes its power out.
-Synthesis gates every group of eight or more enable flops (45 new gates), the SRAM capture flops load only after a read on a registered enable, every gate is copied to the leaf level of an H-tree built on the two root nets, and the base is 59.0 mW with the workload against 77.5 mW in release 1.0 (run r22).
-The SRAM's own metal behind each input now reaches the router's antenna count through a copy of its LEF, so the flow repairs what run r15's stricter deck found.
-The base rounds repair the `core_clk` skew with each round's extraction, split outputs near their capacitance limit, give diodes to nets within 15% of an antenna ratio, and a third round mends the clock fanout that their gate halving leaves.
-Release 1.0 stays buildable from commit 1c8e242 (runs/release_1.0.rst).
+Work towards release 1.2 mends two input-path defects of release 1.1 and times the reset assertion.
+A coefficient access that held a set swap turned up to three words after a block's last word into overruns; the writer now swaps sets on time and only the engine's start waits for the access.
+An overrun or tag error of a word taken up to edge 1 of a core reset never reached `STATUS`; the event toggles are now cleared by the AXI reset, with the bits that they set.
+The paths from each reset synchronizer through the flops' clear arcs are timed in both modes: one cycle to macro pins, ports, the other domain's registers and the event toggles, two cycles to registers that the same reset clears (doc/plan.rst, Resets).
+`make signoff` builds and judges `eco118` even when the base fails a check, and returns a failure if either does.
+Release 1.1 stays buildable from commit 98c1259 and release 1.0 from 1c8e242.
 
 ## Status
 
-Release 1.1, base (run r22): the whole `signoff run signoff/bfi.toml --record` ended **SIGNOFF PASS** with 29 checks passed, the power goal of at most 62.0 mW among them (59.041 mW). Run r18's capacitance pin is gone: the rounds now split every output within 20% of its limit, and the pending row for it is removed. `signoff run signoff/bfi.toml --release` on the same database: **SIGNOFF PASS** (30 checks).
+Nothing on main is signed off.
+The design counts as signed off only when `make signoff` from a clean checkout gives SIGNOFF PASS at every level with the own scripts passing, and while any row stays in signoff/pending it is not.
+The figures below for release 1.2 come from run r26, `make signoff` in a clean clone of commit c64be92, moved to c5fc342 after its first round stopped on a port net (the base stages to GDS were kept, so the run did not start from an empty folder). It was stopped at 04:40 to land, after the base's whole sign-off and own checks, before the `eco118` rounds: for the base its verdict is FAIL (whole run SIGNOFF FAIL, own clock measurement FAIL); `eco118` has no verdict.
 
-Release 1.1, `eco118` (run r23): the whole `signoff run signoff/bfi_eco118.toml --record` ended **SIGNOFF PASS** (30 checks passed, `frozen` among them), with the power goal of at most 64.2 mW (61.141 mW) and the ECO size goal of at most 2,154 cells (125). The two scripted rounds took the base from -0.223 ns at 8.474 ns (own slack script) to +0.146 ns. A first pass failed setup by 0.106 ns after a pin swap that the round judged on stale parasitics; the rounds now make no pin swaps (run r23). `signoff run signoff/bfi_eco118.toml --release` on the same database: **SIGNOFF PASS** (31 checks).
+Base of release 1.2 (run r26): `signoff run signoff/bfi.toml --record` ended **SIGNOFF FAIL** with 26 checks passed and two failed: hold, where six scan inputs (`u_input_writer.buffer_head[57]/SCD` the worst) miss by up to 0.159 ns at slow in func and shift, and `clocks`, where `u_spectra_a0.dout_q[0]`'s clock pin lies 0.681 ns from the port registers' mean (at most 0.5). `--release` on the same database: SIGNOFF FAIL (27 passed, the same two failed). Power 60.848 mW against the goal of 62.0 mW; setup +0.006 ns. Both misses stand in signoff/pending with their cause.
 
-RTL: one change since release 1.0, in `bfi_sram_512x64`: the capture flops load in the cycle after a read (`read_q`) and hold otherwise, with the power table of run r16 as its reason. The macro changes `A_DOUT` only on a read, so from the first read on the flops hold the same values as before; the bench, coverage, mutants and the proofs of netlist against RTL pass on it.
+RTL changes since release 1.1: `bfi_scheduler` holds the engine's start (`start_pending_q`), not the set swap, while a coefficient access finishes; `bfi_input_writer`'s event toggles take the AXI reset (`event_rst_n`); `bfi_axi_regs` takes every toggle change. The testbench's `coef_swap` and `core_reset` runs go on with both cases and fail on release 1.1's RTL (run r27).
 
-| target | required | 1.0 base, r10 | 1.1 base, r22 | 1.0 `eco118`, r11 | 1.1 `eco118`, r23 | source |
-|---|---|---|---|---|---|---|
-| block cycles, set swap to last beat | at most 24,000 | 22,843 | 22,843 | same RTL | same RTL | testbench `+test=workload` |
-| power, workload, typical | 1.1 aims: at most 62.0 mW base, 64.2 mW `eco118` (goals) | 77.503 mW | 59.041 mW | 80.228 mW | 61.141 mW | `signoff` power |
-| clock tree cells' power | 1.1 aim at most 12 mW | 27.905 mW | 17.065 mW (aim missed; 16.678 in r18) | 28.891 mW | 17.679 mW | `make -C flow -f power.mk power-table` |
-| register clock pins' power | | 16.977 mW | 9.376 mW | 17.574 mW | 9.706 mW | same |
-| placed cells (fill and macros aside) | | 73,488 | 71,804 | 73,493 | 71,904 | `signoff` placement |
-| die | at most 4,971,000 um2 (goal) | 4,970,623 um2 | same outline | same | same | `signoff` goals |
-| setup WNS, func, slow | 0 | +0.468 ns | +0.074 ns | +0.172 ns | +0.146 ns | `signoff` slack |
-| hold WNS, func | 0 | +0.051 ns | +0.009 ns (fast) | +0.038 ns | +0.046 ns (fast) | `signoff` slack |
-| slew, capacitance, fanout | Liberty and SDC limits | met | met | met | met | `signoff` electrical |
-| clock-pin slew at typical | at most 150 ps | met | 131.9 ps | met | 138.1 ps | `signoff` clocks |
-| router DRC, kit DRC main rules, LVS, antenna | 0, 0, clean, 0 | pass | pass | pass | pass | `signoff` routing, drc, lvs, antenna |
-| IR drop | at most 3% | 0.112% | 0.113% | 0.116% | 0.117% | `signoff` ir |
-| final netlist against the RTL | every register and macro input | proved | proved (6 of 6) | proved | proved (6 of 6) | `signoff` rtl |
-| `core_clk` mean insertion at slow | 1.1 aim at most 2.5 ns | 3.095 ns | 2.417 ns | same tree | same tree | `flow/measure.tcl` |
-| `core_clk` spread at slow | 1.1 aim at most 0.30 ns | 0.556 ns | 0.612 ns (aim missed; 0.381 ns after the second round) | 0.555 ns | 0.603 ns (aim missed) | `flow/measure.tcl` |
-| `axi_clk` mean against `core_clk` | within 0.15 ns | -0.052 ns | +0.033 ns | -0.044 ns | +0.014 ns | `flow/measure.tcl` |
-| macro clock lead at slow | 0.3 to 0.9 ns | 0.466 to 0.698 ns | 0.543 to 0.809 ns | 0.466 to 0.698 ns | 0.524 to 0.804 ns | `flow/measure.tcl` |
-| clock gate enables at 8.474 ns (R17) | at least the flow's 0.1 ns | | +0.349 ns worst of 1,788 gates | | +0.663 ns worst at 8.771 ns; every path +0.146 ns at 8.474 | `flow/slack.tcl` |
-| kit's antenna deck, stricter copy | 0 markers | 0, 8 gates | 0; stricter copy 0 (run r25) | 0, 8 gates | 0; stricter copy 12 markers on 1 standard-cell gate (201.35 against 200), no SRAM input (run r25) | `make antenna-deck` |
-| kit's extra DRC groups | 0 markers | 0 (run r13) | all finished groups 0 markers; front-end group and LU.c not finished (run r25) | 0 (run r13) | not started (run r25) | `signoff/bfi_decks.toml` |
-| ECO size | 3% of the base's placed cells (goal) | | | 1 of 2,224 | 125 (73 added, 31 resized, 21 moved) of 2,154 | `signoff` frozen |
-| mutants | 85% of 30, 70% of 20 | 90%, 95% | 90%, 95% (survivors 10, 28, 31, 107) | same RTL | same RTL | `signoff` mutants |
-| reset structure, scan shift | own checks | pass, 8 chains | pass (6,320 flops), 8 chains | pass | pass (6,320 flops), 8 chains, frozen pass | `scripts/check_resets.py`, tests/scan |
+| target | required | 1.1 base, r22 | 1.2 base, r26 | 1.1 `eco118`, r23 | source |
+|---|---|---|---|---|---|
+| block cycles, set swap to last beat | at most 24,000 | 22,843 | 22,843 | same RTL | testbench `+test=workload` |
+| power, workload, typical | at most 62.0 mW base, 64.2 mW `eco118` (goals) | 59.041 mW | 60.848 mW | 61.141 mW | `signoff` power |
+| clock tree cells' power | aim at most 12 mW | 17.065 mW | 18.959 mW (aim missed) | 17.679 mW | `make -C flow -f power.mk power-table` |
+| placed cells (fill and macros aside) | | 71,804 | 72,370 | 71,904 | power table, less the 10 macros |
+| die | at most 4,971,000 um2 (goal) | 4,970,623 um2 | same outline | same | `signoff` goals |
+| setup WNS, func, slow | 0 | +0.074 ns | +0.006 ns | +0.146 ns | `signoff` slack |
+| hold WNS, func | 0 | +0.009 ns (fast) | **-0.159 ns** (slow; 6 scan inputs) | +0.046 ns (fast) | `signoff` slack |
+| reset assertion paths (clear arcs), func | 0 | not timed | setup +0.100 ns slow, +2.901 ns fast; hold +1.050 ns slow, +0.395 ns fast; at 8.474 ns -0.197 ns slow (before any `eco118` round) | not timed | `flow/slack.tcl` `reset_clear` |
+| reset assertion paths (clear arcs), shift | 0 | not timed | setup +0.127 ns slow, +1.934 ns fast (shift has no hold from the reset ports) | not timed | `flow/slack.tcl` `reset_clear` |
+| slew, capacitance, fanout | Liberty and SDC limits | met | met | met | `signoff` electrical |
+| clock-pin slew at typical | at most 150 ps | 131.9 ps | 135.8 ps | 138.1 ps | `signoff` clocks |
+| port registers' clock within the mean's limit | 0.5 ns at slow | met | **0.681 ns** (`u_spectra_a0.dout_q[0]`) | met | `signoff` clocks |
+| router DRC, kit DRC main rules, LVS, antenna | 0, 0, clean, 0 | pass | pass | pass | `signoff` routing, drc, lvs, antenna |
+| IR drop | at most 3% | 0.113% | 0.084% | 0.117% | `signoff` ir |
+| final netlist against the RTL | every register and macro input | proved (6 of 6) | proved (6 of 6) | proved (6 of 6) | `signoff` rtl |
+| `core_clk` mean insertion at slow | aim at most 2.5 ns | 2.417 ns | 2.773 ns (aim missed) | same tree | `flow/measure.tcl` |
+| `core_clk` spread at slow | aim at most 0.30 ns | 0.612 ns (aim missed) | 0.962 ns (aim missed) | 0.603 ns (aim missed) | `flow/measure.tcl` |
+| `axi_clk` mean against `core_clk` | within 0.15 ns | +0.033 ns | -0.011 ns | +0.014 ns | `flow/measure.tcl` |
+| macro clock lead at slow | 0.3 to 0.9 ns | 0.543 to 0.809 ns | 0.616 to 0.855 ns | 0.524 to 0.804 ns | `flow/measure.tcl` |
+| kit's antenna deck, stricter copy | 0 markers | 0; stricter 0 (r25) | not run | 0; stricter 12 markers on 1 gate (r25) | `make antenna-deck` |
+| kit's extra DRC groups | 0 markers | finished groups 0; front end and LU.c not finished (r25) | not run | not started (r25) | `signoff/bfi_decks.toml` |
+| ECO size | 3% of the base's placed cells (goal) | | | 125 of 2,154 | `signoff` frozen |
+| mutants | 85% of 30, 70% of 20 | 90%, 95% | 90%, 95% (survivors 10, 20, 28, 107; run r27) | same RTL | `signoff` mutants |
+| reset structure, scan shift | own checks | pass (6,320 flops), 8 chains | pass (6,318 flops), 8 chains | pass, frozen pass | `scripts/check_resets.py`, tests/scan |
 
-Each figure names its run; `signoff` rows come from the whole `--record` run of each revision (runs/signoff.csv), the own checks from the same databases with sign-off's parasitics.
-Release 1.0's figures are those of runs r10 and r11; run r16 rebuilt release 1.0 from its commit to the same 77.503 mW and 80.228 mW and gave its power table.
-Release 1.1's runs: r17 and r21 (tree and skew trials), r22 (base: the tree stage to GDS of r18, then the rounds of commits d2e76df to 2e06b76, eight threads), r23 (`eco118`), r24 (`make signoff` from a clean checkout), r25 (decks). Runs r18 to r20 were the first build of release 1.1, superseded by r22 and r23.
+Each figure names its run; `signoff` rows come from the whole `--record` run of each revision, the own checks from the same databases with sign-off's parasitics. runs/signoff.csv holds run r26's figures for the base and run r23's for `eco118`.
+Release 1.0's figures are in the README of commit b17e5a5; runs r10 and r11 are its records.
+Runs of this work: r26 (the base of release 1.2, with two earlier starts that were stopped at placement and at the tree stage and whose findings are in the constraints and the flow), r27 (testbench, coverage and mutants of the new RTL, and the runs that fail on release 1.1's RTL).
 
 ## Sample rate
 
@@ -71,43 +76,51 @@ A block takes 192 new samples on each element.
 
 ## Closed and open
 
-What release 1.0 closed (specification, RTL, testbench, flow, both revisions signed off, decks, clean rebuild) is listed in the README of commit fae0b70 and in runs/release_1.0.rst.
+What releases 1.0 and 1.1 closed is listed in the README of commit fae0b70 (1.0) and of commit b17e5a5 (1.1), and in their release records.
 
-Closed in release 1.1:
-- power table by group and unit of every final database (`make -C flow -f power.mk power-table`), its total within 0.000% of sign-off's power figure on release 1.0 and on both 1.1 revisions; it fails on six bad inputs (`make power-table-bad`, in CI);
-- gating chosen from release 1.0's table before the build (run r16, the plan's Clock gates), and the tree plan written in the specification (Clock tree) with its topology, levels, cells, fanout, repeater spacing from the fitted wire RC, where gates, macro taps and `axi_clk` delay cells hang, and the skew repair of the base rounds;
-- tree built to the plan (`flow/bfi/gate_clones.tcl`, `flow/bfi/cts.mk`, runs r17 and r18): seven levels, mean insertion 2.42 ns at slow, macro leads 0.543 to 0.809 ns, `axi_clk` 0.033 ns from `core_clk`, clock slew at typical 132 ps; base power 59.0 mW, 24% below release 1.0 (run r22);
-- every clock gate's enable meets its setup check at 8.474 ns with more than the flow's 0.1 ns margin on the base (+0.349 ns worst of 1,788, run r22);
-- SRAM-input antenna exposure at its cause: the flow reads a copy of the SRAM's LEF whose input gate areas carry each pin's own metal ratio (`flow/lib/macro_lef.py`; it fails on a LEF without ratios), so `check_antennas` flags exactly run r15's eight pins on release 1.0's layout and the repairs after global routing, after detailed routing and in every round fix them; each round also gives diodes to nets within 15% of a layer's ratio;
-- one shared round tail (`flow/lib/round.tcl`) for the base and `eco118` rounds; its antenna loop stops at zero violations and each round prints the diodes that it adds;
-- run r18's capacitance pin: outputs within 20% of their limit with the round's extraction are split (`flow/lib/split_long_nets.tcl`), and the base signs off (run r22);
-- the ECO size goal recomputed as 3% of the rebuilt base's 71,804 placed cells (2,154), with its derivation in `signoff/bfi_eco118.toml`;
-- the power goals of both revisions in their sign-off configurations;
-- the gate-copy lines that the tree stage's script and the base rounds' gate halving repeated: the rounds use one procedure (`::copy_gate` in `flow/lib/gate_split.tcl`); the tree stage's script keeps its own copy (below);
-- design review rows R16 to R20.
+Closed in release 1.2:
+- a coefficient access near a set swap no longer loses words: the writer swaps sets on time and the engine's start waits for the access (`start_pending_q`); `coef_swap` covers an access 4 cycles before to 2 after a block's last word at one word a cycle and one behind a waiting block, and fails on release 1.1's RTL (run r27);
+- an overrun or tag error of a word taken up to edge 1 of a core reset sets its bit, and a core reset alone sets none: the event toggles take the AXI reset; `core_reset` covers edges -2 to 2 in both `axi_clk` phases and fails on release 1.1's RTL (run r27); `scripts/check_resets.py` allows exactly those two toggles on the AXI synchronizer and fails on a bad netlist that puts them on the core reset;
+- the reset assertion paths are timed in both modes at both corners (the clear arcs on in the mode constraints, from the tree stage on in the flow), with their worst slack in the table above (`flow/slack.tcl`, `reset_clear`), and the own slack report stops when no such path is found;
+- `make signoff` builds and judges `eco118` even when the base fails, prints each revision's verdict and returns a failure if either fails;
+- the specification's statements on within mode's coefficient halves and on register writes behind a coefficient read, and the rules at the ports that verification needs (interface, Element stream, AXI4-Lite slave, registers, Resets, Where requests meet); the measured block cycles of both unit counts and the bound of a one-unit build, which the engine's unit bench now checks (48,000 cycles);
+- the README no longer calls release 1.1 signed off.
 
 Open:
-- the `core_clk` spread aim of 0.30 ns: 0.612 ns at slow on the 1.1 base (run r22) after three attempts (r18's tree; equal-load gate copies at the tree stage, run r21, worse and not taken; a skew repair in the base rounds, runs r21 and r22). The best figure with sign-off's extraction is 0.381 ns, after the second round; the repair reads estimates for the nets that it edits (0.08 to 0.11 ns lost at each reroute), and the fanout round that mends its gate halving made the spread 0.612 ns again. Listed in signoff/pending with what limits it;
-- the tree power aim of 12 mW: 17.065 mW on the 1.1 base (run r22), best 16.678 mW (run r18); two attempts aimed at it, the skew repair adds 0.39 mW; the 1,788 gate copies and the `sg13g2_buf_16` H-tree levels take most of it (signoff/pending);
-- the `eco118` spread: 0.603 ns at slow (run r23); its tree is the base's, frozen;
-- `make signoff` from a clean checkout (run r24) rebuilt the base in one piece in 2 h 37 min to the same databases and GDS as this build folder (base, eco1, eco2, repaired), and its whole run passed; it then stopped with exit status 2, since the base's own clock measurement fails on the spread aim and `signoff-base` ends with that status, so the `eco118` part did not run in the clone;
-- the kit's extra DRC groups: on the base every group that finished has 0 markers (main rules, LU.a, LU.d, LU.d1, back end), but the front-end group and LU.c (3 h and 6 h in run r13) had not finished when the session landed, and on `eco118` none was started (run r25). They started beside two sign-off runs at times, against design review R20's limit of one;
-- the stricter antenna copy (design review R18's test) finds 0 markers on the base but one standard-cell gate on `eco118` (Metal2 ratio 198.9, Metal1 and Metal2 together 201.35 against 200, at (3298.4, 972.1) um, the gate of run r20); the rounds' 15% ratio margin did not take it, so the router's own ratio for it is below 170, which was not read further; the kit's deck and sign-off's antenna check pass (run r25);
+- the base of release 1.2 fails sign-off on hold (six scan inputs, -0.159 ns at slow, the third round repairs no timing after the last hold repair) and on one port register's clock (0.681 ns from the mean, behind the skew repair's delay cells); listed in signoff/pending (run r26);
+- `eco118` of release 1.2 was not built: the clean run was stopped to land before its rounds, so neither its whole run, its `--release` run nor a clean `make signoff` verdict for it exists, and the ECO size goal still counts release 1.1's 71,804 cells;
+- the `core_clk` spread aim of 0.30 ns (0.962 ns on the 1.2 base, run r26; 0.612 ns on 1.1) and the mean insertion aim of 2.5 ns (2.773 ns, run r26): the skew repair added 608 and 289 delay cells in the two rounds (277 and 80 in run r22); listed in signoff/pending;
+- the tree power aim of 12 mW: 18.959 mW on the 1.2 base (run r26), best 16.678 mW (run r18); listed in signoff/pending;
+- no hand-off views, antenna decks or extra DRC groups of the 1.2 base; the 1.1 revisions' views stand (runs/release_1.1.rst);
+- on release 1.1: the kit's extra DRC groups not finished on the base and not started on `eco118`, and the stricter antenna copy's one standard-cell gate on `eco118` (run r25);
 - the density rules fail on the block alone (no fill; the SoC top fills, doc/integration.rst, Fill);
 - sign-off's `[[macro]]` reads the kit's SRAM LEF, so its own antenna check does not count the SRAM's metal; the flow's check does, and the stricter deck is the evidence.
 
 Known weaknesses:
-- The skew repair (`flow/lib/clock_balance.tcl`) halves gate copies without looking at the fanout of the net that clocks them; the third round repairs that fanout afterwards, and its copies undo part of the repair (run r22). A guard in `::split_gate` would keep it from happening; it changes the rounds' scripts, so it waits for the next rebuild.
-- The tree stage's gate copies (`flow/bfi/gate_clones.tcl`) still make their copies with their own nine lines rather than `::copy_gate`; moving them reruns the tree stage of the built base, so it waits for the next rebuild.
-- The base's hold margin at fast is 0.009 ns in sign-off (run r22; the own slack script reads 0.030 ns at `u_beam_reader.stage_exponent_q[4]`'s scan input), against release 1.0's 0.051 ns and the flow's 0.05 ns hold margin. Sign-off passes; the third round, which repairs no timing, and the reroutes come after the last hold repair, and the path was not read further.
-- The own slack script counts a gate's enable as registered only when a flop drives it directly; the capture flops' `read_q` reaches its gate copies through enable buffers, so it reports 2 registered gates of 1,788, and every gate is judged by its slack.
+- Paths through clear arcs to registers of the same reset have two cycles. The reasoning (each such register is held cleared at the edge after the launch) is written in the constraints and the plan and rests on `scripts/check_resets.py`; no testbench assertion checks it.
+- The interface rule that an event sets its bit at the first `axi_clk` edge at least six `core_clk` cycles after its word is not checked by a run; the bench reads `STATUS` later.
+- The sign-off admits 12 bench runs, so the two new cases extend `coef_swap` and `core_reset` rather than running on their own.
+- The skew repair (`flow/lib/clock_balance.tcl`) halves gate copies without looking at the fanout of the net that clocks them; the third round repairs that fanout afterwards, and its copies undo part of the repair (runs r22 and r26).
+- The tree stage's gate copies (`flow/bfi/gate_clones.tcl`) make their copies with their own nine lines rather than `::copy_gate`.
+- The own slack script counts a gate's enable as registered only when a flop drives it directly, and every gate is judged by its slack.
 - `scripts/antenna_match.py` does not allow for the scaled SRAM gate areas of the flow's LEF copy when it matches a deck's report with the router's figures.
 - The own slack script reads less `core_clk` setup at slow than sign-off on paths from `beam_ready` (run r10: 0.069 ns), since plain OpenSTA gives the port-referenced input path no reconvergence credit.
-- Four mutants survive (10, 28, 31 in the draw over all modules, 107 in control): a butterfly clock gate's test enable held high changes power only; 28 and 107 change scheduler registers that already hold the mutant's value; 31 removes the butterfly's saturation at -32,768, which the scaling rules keep every input from reaching.
+- Four mutants survive (10, 20, 28 in the draw over all modules, 107 in control): a butterfly clock gate's test enable held high changes power only; 20 writes 0 to `bfi_coef_fetch`'s `ok_q` in the idle state, where it is 0 already; 28 and 107 change scheduler registers that already hold the mutant's value (run r27).
 - The bench no longer judges `scan_out`, which the specification holds low only until scan insertion; on the final netlist it carries each chain's last flop.
 - The butterfly and the matched filter each carry their own copy of the arithmetic functions; a shared package would hold them once.
 - The 5-bit exponent is not checked in the RTL; the reference model checks that it stays below 25.
 - The cell count is about twice the plan's estimate of about 31,000; doc/plan.rst (Size) gives the measured size of each unit.
+
+## Scripts outside the build
+
+These stay in the tree but are not part of `make signoff` or CI; each ran on the database of its run, at the commit named.
+
+| script | what it does | commit, run |
+|---|---|---|
+| `flow/tree_trial.mk`, `flow/bfi/trial_tree_a.mk`, `flow/bfi/trial_tree_b.mk` | clock tree trials in flow variants of their own | d63ab78, run r12 |
+| `flow/bfi/trial_tree_c2.mk`, `flow/bfi/tree_copy_cts.tcl` | tree trial c2 | 12155a8, run r12 |
+| `flow/bfi/tree_eco.tcl` (`make -C flow tree-eco`) | tree ECO on a copy of the routed base | d63ab78, run r12 |
+| `flow/macro_diode.mk`, `flow/bfi/macro_diode_eco.tcl` | a diode beside each listed SRAM input on a copy of a routed database | b614d07, run r15 |
 
 ## Building and testing
 
@@ -117,7 +130,7 @@ Tools: the `signoff` command (the project's sign-off), Verilator, Yosys with rea
 make test                # the CI command: model, unit benches, testbench, coverage, mutants, flow to global placement and its checks
 make -C flow place       # synthesis, floorplan and global placement into build/flow
 make -C flow check       # post-placement checks of constraints, macros, supplies, floorplan and scan plan
-make signoff             # both revisions from a clean checkout: the base to GDS, its repair rounds and whole sign-off, then the eco118 rounds and theirs, with the own checks of each
+make signoff             # both revisions from a clean checkout: the base to GDS, its repair rounds and whole sign-off, then the eco118 rounds and theirs, with the own checks of each; eco118 is built and judged even when the base fails, and the status is non-zero if either fails
 make views               # hand-off views of the base; make views-eco118 for eco118
 make same-build OTHER=DIR   # whether another build folder holds the same final databases and GDS (dates aside)
 make -C flow paths       # worst-path excerpts of the final base with sign-off's parasitics
