@@ -107,11 +107,11 @@ eco_round = test -s $(2)/slow_1p08V_125C.spef && test -s $(2)/fast_1p32V_m40C.sp
   run RUN_SCRIPT=bfi/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
 $(ECO1)/6_1_fill.odb: $(RESULTS)/6_final.odb $(call stamp,bfi/eco.tcl lib/clocks.tcl \
-  lib/split_long_nets.tcl lib/diodes.tcl lib/round.tcl lib/gate_split.tcl lib/clock_balance.tcl)
+  lib/split_long_nets.tcl lib/diodes.tcl lib/round.tcl lib/gate_split.tcl lib/clock_balance.tcl lib/clock_fanout.tcl)
 	$(call eco_round,eco1,$(ECO1_PARASITICS),base)
 
 $(ECO2)/6_1_fill.odb: $(ECO1)/6_final.odb $(call stamp,bfi/eco.tcl lib/clocks.tcl \
-  lib/split_long_nets.tcl lib/diodes.tcl lib/round.tcl lib/gate_split.tcl lib/clock_balance.tcl)
+  lib/split_long_nets.tcl lib/diodes.tcl lib/round.tcl lib/gate_split.tcl lib/clock_balance.tcl lib/clock_fanout.tcl)
 	$(call eco_round,eco2,$(ECO_PARASITICS),eco1)
 
 $(ECO2)/6_final.odb: $(ECO2)/6_1_fill.odb
@@ -121,9 +121,9 @@ $(ECO2)/6_final.odb: $(ECO2)/6_1_fill.odb
 $(ECO2)/6_final.gds: $(ECO2)/6_final.odb $(call stamp,bfi/finish.mk)
 	$(ORFS) FLOW_VARIANT=eco2 do-gds
 
-# third round: clock nets that the gate halving of the rounds before took
-# over the fanout limit (bfi/clock_fanout.tcl); no parasitics are read
-$(REPAIRED)/6_1_fill.odb: $(ECO2)/6_final.odb $(call stamp,bfi/clock_fanout.tcl lib/round.tcl lib/diodes.tcl)
+# third round: clock nets over the fanout limit that the rounds before left
+# (bfi/clock_fanout.tcl); no parasitics are read
+$(REPAIRED)/6_1_fill.odb: $(ECO2)/6_final.odb $(call stamp,bfi/clock_fanout.tcl lib/clock_fanout.tcl lib/round.tcl lib/diodes.tcl)
 	$(ORFS) FLOW_VARIANT=repaired ECO_SOURCE=eco2 run RUN_SCRIPT=bfi/clock_fanout.tcl RUN_LOG_NAME_STEM=6_0_clock_fanout
 
 $(ECO1)/6_final.odb: $(ECO1)/6_1_fill.odb

@@ -85,6 +85,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 # clock gates over the clock slew limit
 source [file join $::env(DESIGN_DIR) .. lib gate_split.tcl]
 puts "eco: [::split_slow_gates 0.20] clock gates halved"
+source [file join $::env(DESIGN_DIR) .. lib clock_fanout.tcl]
+puts "eco: [::split_clock_fanout [::clock_fanout_limit]] clock buffer copies for the fanout limit"
 
 # core_clk skew repair with this round's parasitics (lib/clock_balance.tcl):
 # registers within 0.27 ns of the latest, which leaves 0.03 ns of the plan's

@@ -23,6 +23,7 @@
 # Returns {moved halved resized delays} counts.
 source [file join [file dirname [info script]] clocks.tcl]
 source [file join [file dirname [info script]] gate_split.tcl]
+source [file join [file dirname [info script]] clock_fanout.tcl]
 
 namespace eval ::balance {}
 
@@ -256,6 +257,10 @@ proc ::balance_clock {clock corner window late_share slew_limit} {
     incr halved
   }
   puts [format "balance: %d gate copies with registers after %.3f ns halved" $halved $late]
+  # each halving adds a load to its leaf buffer's net: nets over the fanout
+  # limit are split here, so that step 3 reads the arrivals with the copies'
+  # load on the cells in front of the leaf buffers
+  puts "balance: [::split_clock_fanout [::clock_fanout_limit]] clock buffer copies for the fanout limit"
 
   # 3. early leaves, first where one cell serves several: a buffer whose
   # loads are all leaves is slowed for all of them, then each leaf left early
