@@ -27,13 +27,13 @@ start = "build/flow/results/ihp-sg13g2/bfi/repaired/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
 reason = "eco118 is made by timing ECO rounds on the routed base database, with no RTL change"
 
-# 3% of the base's placed instances, fill and macros aside: 71,804 in the
-# final base database of run r22, so at most 2,154. Recompute after every
+# 3% of the base's placed instances, fill and macros aside: 72,342 in the
+# final base database of run r28, so at most 2,170. Recompute after every
 # rebuild of the base.
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_resized + cells_moved"
-max = 2154
+max = 2170
 
 # release 1.1 power aim: at least 20% below release 1.0's 80.2 mW with the
 # workload at the typical corner and 8.474 ns (run r16)
