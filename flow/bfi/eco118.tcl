@@ -100,8 +100,18 @@ proc ::near_cap_limit {margin} {
 puts "eco118: [::split_long_nets sg13g2_buf_8 $::env(CAP_MARGIN)] long nets split"
 repair_timing_helper -setup -sequence "sizeup"
 report_round "after sizing"
-repair_timing_helper -setup -skip_pin_swap
-report_round "after buffering"
+# Buffers only where sizing leaves a setup miss: a buffer move re-estimates
+# its net from the incremental global route, and on a net whose stored
+# guides no longer reach all of its pins it stops the round (RSZ-0074, seen
+# on the input buffer of beam_ready in a second round that sizing had
+# already brought from -0.024 to +0.077 ns).
+set after_sizing [sta::worst_slack_cmd max]
+if {$after_sizing < 0} {
+  repair_timing_helper -setup -skip_pin_swap
+  report_round "after buffering"
+} else {
+  puts [format "eco118: setup met after sizing (worst %+.3f ns), no buffering" [expr {$after_sizing * 1e9}]]
+}
 repair_timing_helper -hold
 report_round "after hold"
 puts "eco118: [::attach_diodes $diodes] antenna diodes back beside their gates"
