@@ -38,10 +38,11 @@ constraints.
 
 The clock trees are the same in both revisions of a release, and release 1.1
 changes them: its tree is seven levels deep with clock gates at the leaf
-level, where release 1.0 had 16 to 19 levels of repeaters.
+level, where release 1.0 had 16 to 19 levels of repeaters. Release 1.2 keeps
+1.1's tree structure on a new layout.
 At the block's clock ports the top sees these insertion delays to the
 registers, mean (min to max) in ns, with sign-off's parasitics of each base
-(runs r10 and r22). The top rebalances its own tree to the 1.1 figures.
+(runs r10, r22 and r29). The top rebalances its own tree to the 1.2 figures.
 
 .. list-table::
    :header-rows: 1
@@ -50,34 +51,42 @@ registers, mean (min to max) in ns, with sign-off's parasitics of each base
      - corner
      - release 1.0
      - release 1.1
+     - release 1.2
    * - ``core_clk``
      - slow
      - 3.095 (2.853 to 3.408)
      - 2.417 (2.170 to 2.782)
+     - 2.769 (2.618 to 2.962)
    * - ``core_clk``
      - typical
      - 2.000 (1.846 to 2.216)
      - 1.531 (1.391 to 1.757)
+     - 1.762 (1.637 to 1.884)
    * - ``core_clk``
      - fast
      - 1.398 (1.289 to 1.560)
      - 1.023 (0.945 to 1.165)
+     - 1.185 (1.085 to 1.270)
    * - ``axi_clk``
      - slow
      - 3.043 (3.027 to 3.058)
      - 2.450 (2.347 to 2.513)
+     - 2.758 (2.646 to 2.831)
    * - ``axi_clk``
      - typical
      - 1.915 (1.902 to 1.929)
      - 1.519 (1.455 to 1.559)
+     - 1.718 (1.650 to 1.762)
    * - ``axi_clk``
      - fast
      - 1.296 (1.285 to 1.309)
      - 0.998 (0.956 to 1.023)
+     - 1.138 (1.097 to 1.164)
 
-In release 1.1 each macro's ``A_CLK`` leads the ``core_clk`` register mean by
-0.543 to 0.809 ns at the slow corner and 0.193 to 0.335 ns at the fast
-corner (release 1.0: 0.466 to 0.698 and 0.189 to 0.338 ns).
+In release 1.2 each macro's ``A_CLK`` leads the ``core_clk`` register mean by
+0.618 to 0.785 ns at the slow corner and 0.205 to 0.345 ns at the fast
+corner (release 1.1: 0.543 to 0.809 and 0.193 to 0.335 ns; release 1.0:
+0.466 to 0.698 and 0.189 to 0.338 ns).
 
 Power with the workload at the typical corner, from sign-off's power check:
 
@@ -87,12 +96,15 @@ Power with the workload at the typical corner, from sign-off's power check:
    * - revision
      - release 1.0
      - release 1.1
+     - release 1.2
    * - base, 8.771 ns
      - 77.5 mW (run r10)
      - 59.0 mW (run r22)
+     - 60.8 mW (run r29)
    * - ``eco118``, 8.474 ns
      - 80.2 mW (run r11)
      - 61.1 mW (run r23)
+     - E118_POWER1 (run r29)
 
 Resets
 ------

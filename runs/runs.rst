@@ -293,8 +293,28 @@ committed unchanged after those runs.
      - not run
      - not read
      - r27_input_path_tests.rst
+   * - r28
+     - f5e234f, then c934268, in run r26's clone
+     - release 1.2 base: three rounds again from r26's base, whole sign-off, ``--release``, views, antenna decks; ``eco118``'s second round stopped (RSZ-0074)
+     - +0.092 (extracted)
+     - 0
+     - +0.028 (fast)
+     - 0
+     - router 0, kit main rules 0
+     - 1.084
+     - r28_release_1.2.rst
+   * - r29
+     - f5e234f, then c934268, then e70fefd for ``eco118``, in a clean clone
+     - release 1.2: ``make signoff`` from a clean checkout, base in one piece; ``eco118`` rounds and sign-off
+     - +0.092 base; E118_SETUP_RUNS ``eco118`` (extracted)
+     - 0
+     - +0.028 base; E118_HOLD_RUNS ``eco118``
+     - 0
+     - router 0, kit main rules 0
+     - 1.084
+     - r29_release_1.2_clean.rst
 
-``bfi_final.png`` is the routed layout of r26 (``make -C flow image-final``),
+``bfi_final.png`` is the routed layout of r29 (the same as r28's) (``make -C flow image-final``),
 and ``bfi_congestion.png`` the global-route congestion of r10 (``make -C flow
 congestion``).
 ``bfi_place.png`` is the picture of r05, written by ``make -C flow image``

@@ -6,11 +6,16 @@
 # in place, and only new and resized cells are legalized.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../$::env(ECO_SOURCE)/6_final.odb ../$::env(ECO_SOURCE)/6_final.sdc
+# The parasitics come before the constraints: the port budgets are set
+# against the register clock pin nearest the mean arrival at the time the
+# SDC is read, and with the extraction loaded that is the pin that sign-off
+# takes. Read before it, the round took a later pin and saw the clear-arc
+# paths to beam_data 0.13 ns better than sign-off.
+read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
-read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
 set block [ord::get_db_block]
 puts "eco118: core_clk period [get_property [get_clocks core_clk] period] ns"
 
