@@ -304,11 +304,11 @@ committed unchanged after those runs.
      - 1.084
      - r28_release_1.2.rst
    * - r29
-     - f5e234f, then c934268, then e70fefd for ``eco118``, in a clean clone
+     - f5e234f, then c934268; e70fefd, then 7979b51 for ``eco118``; in a clean clone
      - release 1.2: ``make signoff`` from a clean checkout, base in one piece; ``eco118`` rounds and sign-off
-     - +0.092 base; E118_SETUP_RUNS ``eco118`` (extracted)
+     - +0.092 base; -0.151 (output, slow) ``eco118`` (extracted)
      - 0
-     - +0.028 base; E118_HOLD_RUNS ``eco118``
+     - +0.028 base; +0.052 ``eco118``
      - 0
      - router 0, kit main rules 0
      - 1.084

@@ -1,19 +1,19 @@
 name,figure,value
 bfi,bench_block_cycles,22843
-bfi,cell_area_um2,1.08403e+06
+bfi,cell_area_um2,1.08388e+06
 bfi,core_area_um2,4.85799e+06
 bfi,die_area_um2,4.97062e+06
-bfi,excepted_endpoints,90870
+bfi,excepted_endpoints,90834
 bfi,exceptions,17
-bfi,hold_slack_ns,-0.159003
+bfi,hold_slack_ns,0.028066
 bfi,max_delays_ns,45
 bfi,multicycles,4
 bfi,period_ns,8.771
-bfi,power_mw,60.8479
-bfi,setup_slack_ns,0.006169
+bfi,power_mw,60.8435
+bfi,setup_slack_ns,0.091563
 bfi,synth_cells,118697
-bfi,timed_endpoints,44607
-bfi,wire_length_um,4.64057e+06
+bfi,timed_endpoints,44589
+bfi,wire_length_um,4.63939e+06
 bfi-eco118,bench_block_cycles,22843
 bfi-eco118,cell_area_um2,1.07887e+06
 bfi-eco118,core_area_um2,4.85799e+06
