@@ -5,12 +5,20 @@
 # and clock tree stay as they are: clock tree cells are dont_touch and stay
 # in place, and only new and resized cells are legalized.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../$::env(ECO_SOURCE)/6_final.odb ../$::env(ECO_SOURCE)/6_final.sdc
+# The database is loaded as load_design does but without the SDC that the
+# round before wrote: with that SDC read first and the flow's constraints
+# sourced over it, no path runs through the clear arcs of u_beam_reader's
+# output registers, and the round met reset assertion paths to beam_data that
+# sign-off read at -0.151 ns (run r29). The flow's constraints alone give
+# sign-off's paths.
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db {*}[hier_options] $::env(RESULTS_DIR)/../$::env(ECO_SOURCE)/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
 # The parasitics come before the constraints: the port budgets are set
 # against the register clock pin nearest the mean arrival at the time the
 # SDC is read, and with the extraction loaded that is the pin that sign-off
-# takes. Read before it, the round took a later pin and saw the clear-arc
-# paths to beam_data 0.13 ns better than sign-off.
+# takes.
 read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
 set ::clock_tree_built 1
