@@ -104,7 +104,7 @@ Power with the workload at the typical corner, from sign-off's power check:
    * - ``eco118``, 8.474 ns
      - 80.2 mW (run r11)
      - 61.1 mW (run r23)
-     - 63.0 mW (run r29; not released, setup missed)
+     - 63.0 mW (run r30; not released, setup missed)
 
 Resets
 ------

@@ -4,7 +4,8 @@ Release 1.2
 The base of ``bfi`` at 8.771 ns with two input-path defects of release 1.1
 mended and the reset assertion paths timed, from the clean ``make signoff``
 of run r29. ``eco118`` at 8.474 ns is not part of this release: its rounds
-leave five reset assertion paths short of setup at slow (below). The release
+leave a reset assertion path to a macro pin 0.043 ns short of setup at slow
+(run r30, below; run r29's rounds left five such paths). The release
 builds from commit 7979b51; later commits add records and documents only. Release
 1.1 builds from 98c1259 (runs/release_1.1.rst) and release 1.0 from 1c8e242
 (runs/release_1.0.rst).
@@ -13,7 +14,7 @@ Status: **not signed off**. Sign-off passes on the base, but the own clock
 measurement fails the plan's ``core_clk`` spread aim (0.344 ns against 0.30
 ns), so ``make signoff`` ends with a failure, and signoff/pending keeps that
 aim, the plan's clock tree power aim (18.964 mW against 12 mW) and
-``eco118``'s two setup misses.
+``eco118``'s setup miss.
 
 The files are the views that ``make views`` writes from the final base
 database (``repaired``); they are build outputs and are not committed. Run r26 was a first layout of this release
@@ -26,6 +27,10 @@ Sign-off
 
   signoff run signoff/bfi.toml --record           SIGNOFF PASS bfi: 28 passed (run r29)
   signoff run signoff/bfi.toml --release          SIGNOFF PASS bfi: 29 passed (run r28, same database)
+  signoff run signoff/bfi_eco118.toml --record    SIGNOFF FAIL bfi-eco118: 28 passed; failed: slack (run r30)
+    setup/func/slow: -0.043 ns, u_core_reset_sync.stage[2] to u_spectra_b3.u_macro/A_DIN[3];
+      the outputs meet (+0.111 ns at beam_data[5])
+  signoff run signoff/bfi_eco118.toml --release   not finished when this record was written (started 11:34)
   signoff run signoff/bfi_eco118.toml --release   SIGNOFF FAIL bfi-eco118: 28 passed; failed: slack, record (run r29)
     setup/func/slow: -0.043 ns, u_core_reset_sync.stage[2] to u_spectra_b3.u_macro/A_DIN[3]
     output_setup/func/slow: -0.151 ns, u_core_reset_sync.stage[2] to beam_data[32]; 4 of 88 outputs miss
@@ -38,14 +43,14 @@ both configurations (3 and 2 items). The own checks (reset structure, scan
 shift through 8 chains, slack per clock with the clear-arc paths, clock
 measurement; frozen macros and grid for ``eco118``) pass on both final
 databases except the clock measurement, which fails on the ``core_clk``
-spread aim alone (0.344 ns base, 0.349 ns ``eco118``; signoff/pending).
+spread aim alone (0.344 ns base; ``eco118`` 0.349 ns in run r29, 0.357 ns in run r30; signoff/pending).
 
 Power with the workload at the typical corner (sign-off's power check):
 
 ::
 
   base      59.041 mW (1.1)  ->  60.843 mW (1.2), goal at most 62.0 mW
-  eco118    61.141 mW (1.1)  ->  63.011 mW (run r29, not released), goal at most 64.2 mW
+  eco118    61.141 mW (1.1)  ->  63.014 mW (run r30, not released), goal at most 64.2 mW
 
 Antenna decks on the base's GDS (run r28): the kit's deck, 0 markers; its
 stricter copy, 26 markers in 5 rules on the gates of three nets, summed

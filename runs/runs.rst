@@ -313,6 +313,16 @@ committed unchanged after those runs.
      - router 0, kit main rules 0
      - 1.084
      - r29_release_1.2_clean.rst
+   * - r30
+     - 483dd7a, in run r28's clone (base of r29)
+     - release 1.2 ``eco118``: two rounds from the final base, whole sign-off
+     - -0.043 (extracted)
+     - -0.043
+     - +0.052 (fast)
+     - 0
+     - router 0, kit main rules 0
+     - 1.085
+     - r30_eco118.rst
 
 ``bfi_final.png`` is the routed layout of r29 (the same as r28's) (``make -C flow image-final``),
 and ``bfi_congestion.png`` the global-route congestion of r10 (``make -C flow
