@@ -41,7 +41,7 @@ Sign-off
     setup/func/slow_1p08V_125C: -0.043 ns, u_core_reset_sync.stage[2] to u_spectra_b3.u_macro/A_DIN[3];
       1 of 15,770 endpoints
     output_setup/func/slow_1p08V_125C: +0.111 ns at beam_data[5] (run r29: -0.151 ns)
-  signoff run signoff/bfi_eco118.toml --release   not finished when this record was written (started 11:34)
+  signoff run signoff/bfi_eco118.toml --release   SIGNOFF FAIL bfi-eco118: 29 passed; failed: slack, the same path (run r30, started 11:34)
 
   power 63.014 mW (goal 64.2), hold +0.052 ns (fast), clock-pin slew 136.8 ps, port skew 0.144 ns,
   IR 0.085%, ECO size 146 of 2,170 (31 added, 73 resized, 42 moved)

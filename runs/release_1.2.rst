@@ -30,7 +30,7 @@ Sign-off
   signoff run signoff/bfi_eco118.toml --record    SIGNOFF FAIL bfi-eco118: 28 passed; failed: slack (run r30)
     setup/func/slow: -0.043 ns, u_core_reset_sync.stage[2] to u_spectra_b3.u_macro/A_DIN[3];
       the outputs meet (+0.111 ns at beam_data[5])
-  signoff run signoff/bfi_eco118.toml --release   not finished when this record was written (started 11:34)
+  signoff run signoff/bfi_eco118.toml --release   SIGNOFF FAIL bfi-eco118: 29 passed; failed: slack, the same path (run r30, started 11:34)
   signoff run signoff/bfi_eco118.toml --release   SIGNOFF FAIL bfi-eco118: 28 passed; failed: slack, record (run r29)
     setup/func/slow: -0.043 ns, u_core_reset_sync.stage[2] to u_spectra_b3.u_macro/A_DIN[3]
     output_setup/func/slow: -0.151 ns, u_core_reset_sync.stage[2] to beam_data[32]; 4 of 88 outputs miss

@@ -37,7 +37,7 @@ Commit 7979b51 mends that, and `make signoff-eco118` ran again in the same clone
 The five failing paths run from `u_core_reset_sync.stage[2]` through the reset tree and a clear arc to `beam_data[32]`, `[15]`, `[10]`, `[5]` (worst -0.151 ns) and to a data pin of `u_spectra_b3` (-0.043 ns); the base meets the same paths by 0.145 ns at 8.771 ns.
 The rounds do not repair them because their timing never finds them: they read the SDC that the round before wrote and then source the flow's constraints over it, and with both loaded no path runs through those clear arcs (a session on the same database and extraction reads -0.152 ns at `beam_data[32]` with the flow's constraints alone, and none with both).
 Commit 483dd7a loads each round's database without the written SDC, and run r30 made `eco118` again with it, in run r28's clone (whose base is run r29's byte for byte), with `make signoff-eco118` from 10:07: the paths to `beam_data` now meet (+0.111 ns at slow), and its whole run ended SIGNOFF FAIL with 28 checks passed and slack failed on one path alone: from `u_core_reset_sync.stage[2]` through the clear arc of `u_input_writer.fill_set` and its buffer tree to `u_spectra_b3`'s `A_DIN[3]`, -0.043 ns at slow, the same as in run r29.
-That miss stands in signoff/pending, and `eco118` of release 1.2 is not released; run r30's `--release` run had not ended at this commit.
+That miss stands in signoff/pending, and `eco118` of release 1.2 is not released; run r30's `--release` run on the same database ended SIGNOFF FAIL with 29 checks passed and slack failed on the same path.
 Run r28's base databases and GDS are those of run r29, byte for byte and record for record (`make same-build`); the base's `--release` run (SIGNOFF PASS, 29 checks) ran on run r28's.
 
 RTL changes since release 1.1: `bfi_scheduler` holds the engine's start (`start_pending_q`), not the set swap, while a coefficient access finishes; `bfi_input_writer`'s event toggles take the AXI reset (`event_rst_n`); `bfi_axi_regs` takes every toggle change. The testbench's `coef_swap` and `core_reset` runs go on with both cases and fail on release 1.1's RTL (run r27).
