@@ -311,14 +311,17 @@ clear, and is then answered OKAY and followed by an increment of ``COEF_ADDR``
 (wrapping at 512).
 Otherwise it is answered SLVERR and changes nothing, ``COEF_ADDR`` included.
 Around the last word of a block and the last beat of a block in the engine the
-core decides instead, as given in Where requests meet.
+core decides instead, as given in Where requests meet, also for an access that
+waits behind another one.
 The bytes that ``s_axi_wstrb`` leaves out of a ``COEF_WDATA_HI`` write keep the
 register's previous value, and the memory receives the register's new value.
 
 ``STATUS.OVERRUN`` and ``STATUS.TAG_ERROR`` are set by their events and cleared
 by writing 1.
 An overrun or a tag error sets its bit at the first ``axi_clk`` edge at least
-six ``core_clk`` cycles after the edge that took its word.
+six ``core_clk`` cycles after the edge that took its word; of events of one kind
+in consecutive cycles only the first, the third and so on do so, and the others
+set nothing of their own.
 ``BUSY`` is set just after the ``core_clk`` edge that follows the engine's start
 on a block.
 It is cleared, and ``BLOCK_COUNT`` counts the block, just after the ``core_clk``
@@ -425,6 +428,12 @@ Where requests meet
        the last beat is carried out, and the engine starts on the waiting block
        four cycles after the set swap; one that completes at that edge or later
        is refused; the writer swaps sets on time in every case
+   * - an access that waits behind another one (a coefficient access not yet
+       answered, or, for a coefficient read, a write whose request completes in
+       the same cycle), near the last word or the last beat
+     - as in the two rows above, with ``k`` counted from two ``core_clk``
+       cycles before the edge from which that access's response is valid, also
+       where this brings an earlier access into the row
    * - a coefficient access pending when the core enters reset
      - SLVERR; a write that had already reached the memory is kept
    * - a coefficient access while ``STATUS.CORE_RESET`` is set
