@@ -150,12 +150,15 @@ signoff-base:
 signoff-run:
 	$(SIGNOFF) --record -j $(SIGNOFF_THREADS) --out build/signoff-full
 
-# the first eco118 round reads the final base's extraction
+# the first eco118 round reads the final base's extraction, each later round
+# the extraction of the round before
 signoff-eco118:
 	$(MAKE) -C flow THREADS=$(SIGNOFF_THREADS) repaired
 	$(SIGNOFF) --only parasitics -j $(SIGNOFF_THREADS) --out build/signoff-repaired
 	$(MAKE) -C flow THREADS=$(SIGNOFF_THREADS) eco118_1
 	$(SIGNOFF_ECO118) --only parasitics -D variant=eco118_1 -j $(SIGNOFF_THREADS) --out build/signoff-eco118_1
+	$(MAKE) -C flow THREADS=$(SIGNOFF_THREADS) eco118_2
+	$(SIGNOFF_ECO118) --only parasitics -D variant=eco118_2 -j $(SIGNOFF_THREADS) --out build/signoff-eco118_2
 	$(MAKE) -C flow THREADS=$(SIGNOFF_THREADS) eco118
 	$(MAKE) -k -j 1 signoff-eco118-run $(ECO118_CHECKS)
 
@@ -167,7 +170,7 @@ signoff-eco118-run:
 # names the other build folder, such as that of a clean checkout's
 # 'make signoff'.
 OTHER ?=
-SAME_VARIANTS = base eco1 eco2 repaired eco118_1 eco118
+SAME_VARIANTS = base eco1 eco2 repaired eco118_1 eco118_2 eco118
 .PHONY: same-build gds-same-bad
 same-build:
 	@test -n "$(OTHER)" || { echo "same-build: OTHER is not set"; exit 1; }

@@ -21,7 +21,7 @@ SRAM_LIBS = $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C, \
   $(WORK)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(corner).lib)
 SRAM_LEF = $(WORK)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
-.PHONY: synth floorplan place dplace cts grt route final gds eco1 repaired eco118_1 eco118 image image-final measure measure-bad slack check check-place check-plan check-bad rc-correlate clean
+.PHONY: synth floorplan place dplace cts grt route final gds eco1 repaired eco118_1 eco118_2 eco118 image image-final measure measure-bad slack check check-place check-plan check-bad rc-correlate clean
 .NOTPARALLEL:
 
 synth: $(RESULTS)/1_synth.odb
@@ -140,28 +140,37 @@ $(REPAIRED)/6_final.odb: $(REPAIRED)/6_1_fill.odb
 $(REPAIRED)/6_final.gds: $(REPAIRED)/6_final.odb $(call stamp,bfi/finish.mk)
 	$(ORFS) FLOW_VARIANT=repaired do-gds
 
-# Revision eco118: timing ECO rounds at 8.474 ns on the final base database,
-# each with sign-off's parasitics of the database that it reads: the first
-# round reads the final base with the base's own extraction (signoff run
-# --only parasitics, the same as in its whole run).
+# Revision eco118: three timing ECO rounds at 8.474 ns on the final base
+# database, each with sign-off's parasitics of the database that it reads:
+# the first round reads the final base with the base's own extraction (signoff
+# run --only parasitics, the same as in its whole run). A round's rerouting
+# can lengthen nets that it did not change (run r30: the second round left
+# the net into u_spectra_b3's A_DIN[3] at 0.217 pF, 0.150 before), so the
+# third round repairs what the second round's wiring moved.
 ECO118_1 = $(WORK)/results/ihp-sg13g2/bfi/eco118_1
+ECO118_2 = $(WORK)/results/ihp-sg13g2/bfi/eco118_2
 ECO118 = $(WORK)/results/ihp-sg13g2/bfi/eco118
 ECO118_1_PARASITICS ?= ../build/signoff-repaired/parasitics
-ECO118_PARASITICS ?= ../build/signoff-eco118_1/parasitics
+ECO118_2_PARASITICS ?= ../build/signoff-eco118_1/parasitics
+ECO118_PARASITICS ?= ../build/signoff-eco118_2/parasitics
 eco118_1: $(ECO118_1)/6_final.gds
+eco118_2: $(ECO118_2)/6_final.gds
 eco118: $(ECO118)/6_final.gds
 
 eco118_round = test -s $(2)/slow_1p08V_125C.spef && test -s $(2)/fast_1p32V_m40C.spef && \
   $(ORFS) FLOW_VARIANT=$(1) ECO_SOURCE=$(3) ECO_PARASITICS=$(abspath $(2)) CORE_PERIOD=8.474 \
   run RUN_SCRIPT=bfi/eco118.tcl RUN_LOG_NAME_STEM=6_0_eco118
-
-$(ECO118_1)/6_1_fill.odb: $(REPAIRED)/6_final.odb $(call stamp,bfi/eco118.tcl lib/split_long_nets.tcl lib/diodes.tcl \
+ECO118_ROUND_INPUTS = $(call stamp,bfi/eco118.tcl lib/split_long_nets.tcl lib/diodes.tcl \
   lib/round.tcl bfi/flow.sdc ../constraints/bfi_func.sdc)
+
+$(ECO118_1)/6_1_fill.odb: $(REPAIRED)/6_final.odb $(ECO118_ROUND_INPUTS)
 	$(call eco118_round,eco118_1,$(ECO118_1_PARASITICS),repaired)
 
-$(ECO118)/6_1_fill.odb: $(ECO118_1)/6_final.odb $(call stamp,bfi/eco118.tcl lib/split_long_nets.tcl lib/diodes.tcl \
-  lib/round.tcl bfi/flow.sdc ../constraints/bfi_func.sdc)
-	$(call eco118_round,eco118,$(ECO118_PARASITICS),eco118_1)
+$(ECO118_2)/6_1_fill.odb: $(ECO118_1)/6_final.odb $(ECO118_ROUND_INPUTS)
+	$(call eco118_round,eco118_2,$(ECO118_2_PARASITICS),eco118_1)
+
+$(ECO118)/6_1_fill.odb: $(ECO118_2)/6_final.odb $(ECO118_ROUND_INPUTS)
+	$(call eco118_round,eco118,$(ECO118_PARASITICS),eco118_2)
 
 $(ECO118_1)/6_final.odb: $(ECO118_1)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco118_1 CORE_PERIOD=8.474 do-6_report
@@ -169,6 +178,13 @@ $(ECO118_1)/6_final.odb: $(ECO118_1)/6_1_fill.odb
 
 $(ECO118_1)/6_final.gds: $(ECO118_1)/6_final.odb $(call stamp,bfi/finish.mk)
 	$(ORFS) FLOW_VARIANT=eco118_1 do-gds
+
+$(ECO118_2)/6_final.odb: $(ECO118_2)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco118_2 CORE_PERIOD=8.474 do-6_report
+	cp $(ECO118_2)/6_1_fill.sdc $(ECO118_2)/6_final.sdc
+
+$(ECO118_2)/6_final.gds: $(ECO118_2)/6_final.odb $(call stamp,bfi/finish.mk)
+	$(ORFS) FLOW_VARIANT=eco118_2 do-gds
 
 $(ECO118)/6_final.odb: $(ECO118)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco118 CORE_PERIOD=8.474 do-6_report

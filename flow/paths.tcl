@@ -9,10 +9,13 @@ lassign [dict get $views $corner] cells sram side check
 read_db $::env(PATHS_DESIGN)
 read_liberty $kit/lib/$cells.lib
 read_liberty $::env(SRAM_VIEWS)/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram.lib
+# The extraction comes before the constraints: the port budgets are set
+# against the register clock pin nearest the mean clock arrival at the time
+# the SDC is read, and with the extraction loaded that is sign-off's pin.
+read_spef $::env(PATHS_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(PATHS_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(PATHS_SPEF)
 
 proc ns {seconds} {
   format %.3f [expr {$seconds * 1e9}]

@@ -7,10 +7,13 @@ lassign [dict get $views $corner] cells sram
 read_db $::env(SLACK_DESIGN)
 read_liberty $kit/lib/$cells.lib
 read_liberty $::env(SRAM_VIEWS)/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram.lib
+# The extraction comes before the constraints: the port budgets are set
+# against the register clock pin nearest the mean clock arrival at the time
+# the SDC is read, and with the extraction loaded that is sign-off's pin.
+read_spef $::env(SLACK_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SLACK_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(SLACK_SPEF)
 
 foreach clock {core_clk axi_clk} {
   foreach {check side} {setup max hold min} {
