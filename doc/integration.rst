@@ -104,7 +104,7 @@ Power with the workload at the typical corner, from sign-off's power check:
    * - ``eco118``, 8.474 ns
      - 80.2 mW (run r11)
      - 61.1 mW (run r23)
-     - 63.0 mW (run r30; not released, setup missed)
+     - 63.0 mW (run r31)
 
 Resets
 ------
@@ -250,7 +250,7 @@ Antennas
 --------
 
 The kit's antenna deck finds no marker on the GDS of either revision of
-release 1.1 or on release 1.2's base, and
+release 1.1 or of release 1.2, and
 the router's antenna check passes both.
 In release 1.1 the flow reads a copy of the SRAM's LEF whose input gate areas
 carry each pin's own metal, so the router counts the SRAM's Metal2 behind its
@@ -264,7 +264,8 @@ standard-cell input at (3298.4, 972.1) um, Metal1 and Metal2 together 201.35
 against 200 (run r25). On release 1.2's base the kit's deck finds no marker
 and the stricter reading flags the gates of three nets at about (1296.1,
 996.0), (2873.9, 795.5) and (1663.0, 572.5) um, summed ratios 200.36 to
-200.64 against 200 (run r28). Should the SoC's antenna check read the
+200.64 against 200 (run r28); release 1.2's ``eco118`` has the same markers
+(run r31). Should the SoC's antenna check read the
 stricter way, a diode at each of those inputs clears it.
 
 What the SoC provides

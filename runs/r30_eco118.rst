@@ -90,3 +90,9 @@ measurement).
 Not run on this ``eco118``: the tree power table and the antenna decks.
 ``make views-eco118``'s files were written from this database but are not
 released.
+
+Correction (run r31): the macro's clock does not arrive earlier. Read again
+on both databases, it arrives 0.005 ns later; the second round's routing
+lengthened the net from ``place18763`` to ``A_DIN[3]`` (0.150 pF and 758 ohm
+before, 0.217 pF and 1,008 ohm after), whose slower edge added 0.053 ns of
+wire delay and 0.107 ns of the macro's setup time.

@@ -1,61 +1,56 @@
 Release 1.2
 ===========
 
-The base of ``bfi`` at 8.771 ns with two input-path defects of release 1.1
-mended and the reset assertion paths timed, from the clean ``make signoff``
-of run r29. ``eco118`` at 8.474 ns is not part of this release: its rounds
-leave a reset assertion path to a macro pin 0.043 ns short of setup at slow
-(run r30, below; run r29's rounds left five such paths). The release
-builds from commit 7979b51; later commits add records and documents only. Release
-1.1 builds from 98c1259 (runs/release_1.1.rst) and release 1.0 from 1c8e242
-(runs/release_1.0.rst).
+``bfi`` at 8.771 ns (base) and 8.474 ns (``eco118``), with two input-path
+defects of release 1.1 mended and the reset assertion paths timed, from the
+clean ``make signoff`` of run r32. ``eco118`` is made by three timing ECO
+rounds from the final base. The release builds from commit f6ecadf; later
+commits add records and documents only. Release 1.1 builds from 98c1259
+(runs/release_1.1.rst) and release 1.0 from 1c8e242 (runs/release_1.0.rst).
 
-Status: **not signed off**. Sign-off passes on the base, but the own clock
-measurement fails the plan's ``core_clk`` spread aim (0.344 ns against 0.30
-ns), so ``make signoff`` ends with a failure, and signoff/pending keeps that
-aim, the plan's clock tree power aim (18.964 mW against 12 mW) and
-``eco118``'s setup miss.
+Status: **not signed off**. Sign-off passes on both revisions, whole run and
+``--release``, but the own clock measurement fails the plan's ``core_clk``
+spread aim (0.344 ns base, 0.356 ns ``eco118``, against 0.30 ns), so each
+revision's part of ``make signoff`` ends with a failure, and signoff/pending
+keeps that aim and the plan's clock tree power aim (18.964 mW base, 19.637
+mW ``eco118``, against 12 mW).
 
-The files are the views that ``make views`` writes from the final base
-database (``repaired``); they are build outputs and are not committed. Run r26 was a first layout of this release
-(SIGNOFF FAIL); runs r28 and r29 replace it.
+The files are the views that ``make views`` and ``make views-eco118`` write
+from the final databases (``repaired`` and ``eco118``); they are build outputs
+and are not committed. Run r26 was a first layout of this release (SIGNOFF
+FAIL); runs r28 to r32 replace it, and runs r29 and r30 made ``eco118``s that
+missed setup (records r29 and r30).
 
 Sign-off
 --------
 
 ::
 
-  signoff run signoff/bfi.toml --record           SIGNOFF PASS bfi: 28 passed (run r29)
+  signoff run signoff/bfi.toml --record           SIGNOFF PASS bfi: 28 passed (run r32; run r29 the same)
   signoff run signoff/bfi.toml --release          SIGNOFF PASS bfi: 29 passed (run r28, same database)
-  signoff run signoff/bfi_eco118.toml --record    SIGNOFF FAIL bfi-eco118: 28 passed; failed: slack (run r30)
-    setup/func/slow: -0.043 ns, u_core_reset_sync.stage[2] to u_spectra_b3.u_macro/A_DIN[3];
-      the outputs meet (+0.111 ns at beam_data[5])
-  signoff run signoff/bfi_eco118.toml --release   SIGNOFF FAIL bfi-eco118: 29 passed; failed: slack, the same path (run r30, started 11:34)
-  signoff run signoff/bfi_eco118.toml --release   SIGNOFF FAIL bfi-eco118: 28 passed; failed: slack, record (run r29)
-    setup/func/slow: -0.043 ns, u_core_reset_sync.stage[2] to u_spectra_b3.u_macro/A_DIN[3]
-    output_setup/func/slow: -0.151 ns, u_core_reset_sync.stage[2] to beam_data[32]; 4 of 88 outputs miss
-    record: runs/signoff.csv holds release 1.1's eco118 figures
-  signoff run signoff/bfi_eco118.toml --record    killed by the kernel for memory after 14 checks (run r29)
+  signoff run signoff/bfi_eco118.toml --record    SIGNOFF PASS bfi-eco118: 29 passed (run r32)
+  signoff run signoff/bfi_eco118.toml --release   SIGNOFF PASS bfi-eco118: 30 passed (run r31, same database)
 
 ``lock`` has nothing to compare in a clone (no specification lock beside it);
 run in this repository's checkout, ``signoff run ... --only lock`` passes for
-both configurations (3 and 2 items). The own checks (reset structure, scan
-shift through 8 chains, slack per clock with the clear-arc paths, clock
-measurement; frozen macros and grid for ``eco118``) pass on both final
-databases except the clock measurement, which fails on the ``core_clk``
-spread aim alone (0.344 ns base; ``eco118`` 0.349 ns in run r29, 0.357 ns in run r30; signoff/pending).
+both configurations. The own checks (reset structure, scan shift through 8
+chains, slack per clock with the clear-arc paths, clock measurement; frozen
+macros and grid for ``eco118``) pass on both final databases except the
+clock measurement, which fails on the ``core_clk`` spread aim alone (0.344 ns
+base, 0.356 ns ``eco118``; signoff/pending).
 
 Power with the workload at the typical corner (sign-off's power check):
 
 ::
 
   base      59.041 mW (1.1)  ->  60.843 mW (1.2), goal at most 62.0 mW
-  eco118    61.141 mW (1.1)  ->  63.014 mW (run r30, not released), goal at most 64.2 mW
+  eco118    61.141 mW (1.1)  ->  63.004 mW (1.2), goal at most 64.2 mW
 
 Antenna decks on the base's GDS (run r28): the kit's deck, 0 markers; its
 stricter copy, 26 markers in 5 rules on the gates of three nets, summed
-ratios 200.36 to 200.64 against 200 (doc/integration.rst, Antennas). On
-``eco118``'s GDS neither deck finished.
+ratios 200.36 to 200.64 against 200 (doc/integration.rst, Antennas).
+On ``eco118``'s GDS (run r31): the kit's deck, 0 markers; the stricter copy,
+the base's 26 markers, at the same places with the same ratios.
 
 Not run: the kit's extra DRC groups (``signoff/bfi_decks.toml``).
 
@@ -79,6 +74,29 @@ Base (build/views):
   006bc0ef7ceedaedb33baa83f556d50ab68321a15d8c69989a6f1fe943f5fe6d  bfi_typ.lib
   7d1871a5de549b3ba05611c540e90aedeffefe050fe8c5e412d972ed7a0f6d8e  bfi_typ.sdc
   d65920c6807aa61cd13dcbc98e08474a7360ce5d2f75e5ff854035daa6e13df2  bfi_typ.spef
+
+``eco118`` (build/views-eco118, from run r31's database, the same as run r32's):
+
+::
+
+  8959455448d1f49c3dd70dd9c509437c508c61b048e503f47dd2992b8df1cf67  bfi.gds
+  6d2de913e9b1cb3e4e4ef8d585170625e360c44eea848a429d041e19f69ca08c  bfi.lef
+  cc93e2245341b34da136666a48bd0a7e28603205e45ac28acee406bed234e932  bfi.v
+  604b47ef6a310bcfbee3361fae6b85612b94f9430c8043678b0e0e4bf9e9ed65  bfi_eco_changes.txt
+  7de9dbb059a14e77b10c39e0fdd8971c291327f3a85f51f3ca27fc3d2c5046bb  bfi_fast.lib
+  ef151df2eb168a787e5ef167e1512c21ac92996992152f1b4513211052c5fff5  bfi_fast.sdc
+  f0616f23e97cef41eb3a7d488a63381a468c2d5322a789837697b45c77dca330  bfi_fast.spef
+  6a829e341820cb0a15a0f156664f014022279213753b533896e6946ea9e8eb37  bfi_scan_chains.txt
+  160d9c553457033ef50994104a6c1541d9ca3763b0803d91200c47d7a4c97f1f  bfi_slow.lib
+  c4fed03c1ecfead5b47aeb90ebb7bf0e406f442f260d9786e71c174ed71f854d  bfi_slow.sdc
+  957d0adffcca859306e25138699c0e85434378e8a9d3aee1a1cf9368ef12e707  bfi_slow.spef
+  b9d2b250f5d19869d53450d0877579d04417ea3aaa0609b112e647c2e2e9c090  bfi_typ.lib
+  29941d45ae4321ed7d1a6df3be1ea8b6507155e42f492e4f56426050af8d699a  bfi_typ.sdc
+  9858818b1c04bf989054a1a6a81f5273f8d3dce34935e348120a482efdf1a04c  bfi_typ.spef
+
+The LEF abstracts of the two revisions are the same file. ``bfi_eco_changes.txt``
+lists the ECO's cells against the base: 33 added, 76 resized, 44 moved, 66
+nets changed.
 
 Each SDC is written in a session of its own corner and sets
 ``sta_preset_clear_arcs_enabled``, so a top that reads the views times the

@@ -323,8 +323,28 @@ committed unchanged after those runs.
      - router 0, kit main rules 0
      - 1.085
      - r30_eco118.rst
+   * - r31
+     - c35de64, then f6ecadf for ``--release``; in run r28's clone (base of r29, rounds one and two of r30)
+     - release 1.2 ``eco118``: a third round, whole sign-off and ``--release``
+     - +0.009 (extracted)
+     - 0
+     - +0.049 (fast)
+     - 0
+     - router 0, kit main rules 0
+     - 1.085
+     - r31_eco118.rst
+   * - r32
+     - c35de64, then f6ecadf; in a clean clone
+     - release 1.2: ``make signoff`` from a clean checkout, both revisions
+     - +0.092 base; +0.009 ``eco118`` (extracted)
+     - 0
+     - +0.028 base; +0.049 ``eco118``
+     - 0
+     - router 0, kit main rules 0
+     - 1.084 base; 1.085 ``eco118``
+     - r32_release_1.2_clean.rst
 
-``bfi_final.png`` is the routed layout of r29 (the same as r28's) (``make -C flow image-final``),
+``bfi_final.png`` is the routed layout of the base of r29 (the same as r28's and r32's) (``make -C flow image-final``),
 and ``bfi_congestion.png`` the global-route congestion of r10 (``make -C flow
 congestion``).
 ``bfi_place.png`` is the picture of r05, written by ``make -C flow image``
